@@ -1,0 +1,195 @@
+Novarupta-OVL design review
+===========================
+
+The review was made on the plan and the requirements alone by readers outside the design, who worked
+concrete cases through the plan and reported only faults they could show, and later work that
+changes the architecture gets the same review. Rows R1 to R19 come from the review of the first plan
+and rows S1 to S5 from the review of the revised plan. Sections named in the fix column are those of
+the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs and run
+records are those planned in the specification (Verification), and a row is closed when its run
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With the member index taken as base + (flow hash x count) >> 16 on the whole 32-bit hash,
+       hash 0x12345678 and count 4 give offset 18,641, so nearly every flow takes another group's
+       next hop.
+     - Offset (flow hash bits 31:16 x count) >> 16, always below count, address (base + offset)
+       mod 256, count 0 an empty group, and the multiply in a stage of its own (The pipe).
+     - bench run ecmp, and an assertion in the RTL that the offset is below the count
+   * - R2
+     - serious
+     - At full rate four queued MAC writes take about 40 cycles, but power-down clamped after
+       16 cycles and reset the queue, losing up to three credits, so an insert waits for ever or a
+       returning pipe comes back short of credits.
+     - Power-down step 1 ends only with full credit counters and no read outstanding, completion
+       counts the current mask, counters are held full during ``pipe_rst_n``, and a running sweep
+       is stopped (The top, Power domains and sequencing).
+     - bench run power, Protocol models
+   * - R3
+     - serious
+     - Returning pipes accepted descriptors at ``pipe_ready``, before the restore sweep, and missed
+       known MACs and pending entries created while they were off.
+     - Returning pipes join the mask when the sweep starts, inserts pause, pending entries reach
+       their shadows first, and an in-order ``OP_IN_SERVICE`` ends the sweep (Learning and the
+       insert engine).
+     - bench run power, Protocol models
+   * - R4
+     - serious
+     - In shift the scan flops of the power-control register drive the clamps and ``vdd_sw_req``
+       with pattern data, forcing ``scan_out`` of pipes 4 to 7 to 0 and toggling the regulator
+       request.
+     - While ``test_mode`` is 1, gates after the register bits hold the clamps open and
+       ``vdd_sw_req`` high, with case analysis in shift (Power domains and sequencing).
+     - scan shift simulation at both levels (not yet run)
+   * - R5
+     - serious
+     - ``hresetn`` alone during a slow table access lets the old acknowledge complete the first new
+       transfer, which returns stale read data or reports a lost write as done.
+     - Four-phase handshake with address and data copied when the core takes a request, and a
+       guarded first access after ``hresetn``, now the flush handshake of S2 (Resets).
+     - bench run resets
+   * - R6
+     - serious
+     - The 84 um MAC macros did not fit a 75 um south half, and stacking the other macros in the
+       same columns used 147.6 of 150 um, leaving no north band.
+     - MAC ways in one south row of two facing pairs, the six smaller macros in one 42 um row above,
+       a north band of at least 20 um, channels of at least 14 um, and the outline derived for the
+       chosen ``MAC_WAYS`` (Floorplan).
+     - partition floorplan run record, and the floorplan check in CI
+   * - R7
+     - serious
+     - ``res_p4_data`` passes a clamp and a port buffer, about 90 ps at SS in RVT, against the
+       0.05 ns left to the top, so the top fails by construction.
+     - Partition pins get 0.45 ns in and 0.57 ns out, leaving 0.07 ns and 0.10 ns to the top
+       (Budgets).
+     - sign-off timing of the top, and flat timing at SS and FF (neither run yet)
+   * - R8
+     - moderate
+     - With (M, V1) pending and its final write issued, a request (M, V2) merges and the entry
+       retires on the V1 credits, leaving V1 in the tables until M sends again.
+     - A merge that changes the VTEP after the engine has read the entry sets a redo flag, and the
+       entry is written again before it retires (Learning and the insert engine).
+     - bench run learn_moves, Protocol models
+   * - R9
+     - moderate
+     - The source check ignored the pending shadow, so a packet from a moving MAC via its old VTEP
+       raised no request and each packet of a new MAC requested again, dropping about 75% of
+       requests under load.
+     - The source key is compared with the pending shadow too, and a pending hit with the same VTEP
+       raises no request (The pipe).
+     - bench run learn_flood
+   * - R10
+     - moderate
+     - No signal can cross over the keep-out, and the 1,090 tracks beside it cannot carry about
+       1,600 signals with a learn bus and a read-back bus per pipe.
+     - Keep-out centred vertically, at most 600 signals past it on M2 to M6, learn requests and
+       read-back merged along the spine (Floorplan, Crossing past the keep-out).
+     - top placement run record, with the congestion map around the keep-out
+   * - R11
+     - moderate
+     - A balanced top tree leaves partition registers 0.2 to 0.3 ns later than the top's, so spine
+       ports lose that setup margin and ``bc_data`` misses hold at FF on about 1,200 pins.
+     - The top tree reaches each partition clock pin early by its insertion delay, so registers on
+       both sides are within 15 ps, and spine ports have hold budgets (Clocking, Budgets).
+     - flat timing at SS and FF (not yet run), and the port-skew check of sign-off
+   * - R12
+     - moderate
+     - A bump for each rail at every other site only roughly doubles the drop, and adding 4 or 2 mW
+       on top of the macros' Liberty power overstated macro power by half.
+     - Wide, dense M8 and M9 straps, the limit shared as 2.0% top and 0.4% partition, macro power
+       added net of Liberty, and an early IR check of the top grid (Power grid).
+     - IR runs at both levels, with maps (not yet run)
+   * - R13
+     - moderate
+     - With synchronous resets and the partition clock gated while off, a pipe reset could be
+       released without a clock edge, leaving random shadow entries and credits.
+     - Clocks open with the resets held for at least 16 cycles before release, and at power-down
+       the clocks are gated only after the reset step (Power domains and sequencing).
+     - bench run power
+   * - R14
+     - moderate
+     - A power-up soon after power-down saw a stale ``vdd_sw_good`` and released resets on a
+       collapsing rail, and a loss of power good while on left the clamps open.
+     - The request rises only after power good has been seen low, and a loss of power good while on
+       clamps at once and is flagged, with the rest of its handling in S3 (Power domains and
+       sequencing).
+     - bench run power
+   * - R15
+     - moderate
+     - BIST or a pipe reset emptied a pipe's tables while it stayed in service, an empty pipe 0 let
+       an insert overwrite live entries, and table writes right after ``core_rst_n`` were wiped by
+       the clear.
+     - BIST only out of service and on pipe 0 only with all pipes out, no message retired before
+       ``pipe_ready``, and a return through the sweep (The pipe, Test).
+     - bench runs mbist and resets
+   * - R16
+     - moderate
+     - A displacement path that visits a slot twice (N to a, A to b, B to a, A to c) writes backward
+       into a state where B is in no way.
+     - A path never visits one slot twice (Learning and the insert engine).
+     - bench run learn_moves, Protocol models
+   * - R17
+     - minor
+     - A five-bit one-hot miss code cannot hold six causes.
+     - An encoded miss code (Novarupta-OVL interface, Descriptors and results).
+     - bench runs workload and ecmp
+   * - R18
+     - minor
+     - Port buffers (2,576) and clamps (about 1,200) alone make a quarter of the top's 15,000-cell
+       estimate.
+     - Both counted from the port widths and checked at the first synthesis (Budgets).
+     - first synthesis run record of the top
+   * - R19
+     - minor
+     - The clamp enable is unknown until reset has acted, and waiting for BIST done on an off pipe
+       hangs.
+     - The clamp register resets to clamped, checks start after reset, and BIST starts only on
+       powered pipes (Power domains and sequencing, Test).
+     - off-state simulation (not yet run), and bench run mbist
+   * - S1
+     - serious
+     - A MAC seen from two VTEPs in turn sets its redo flag again after each write, so the insert
+       engine rewrites it for ever and no other entry, table command or restore step is served.
+     - A redone entry goes behind all other waiting entries after each write, and table commands
+       and restore steps are served before it (Learning and the insert engine).
+     - bench run learn_moves
+   * - S2
+     - serious
+     - After ``hresetn`` during a slow access the acknowledge is still low, so the slave starts a
+       new access at once, and the old access's acknowledge then completes it.
+     - After ``hresetn``, and after the end of the core reset, the AHB slave completes a flush
+       handshake before its first access (Resets).
+     - bench run resets
+   * - S3
+     - serious
+     - When VDD_SW power good falls while on, pipes 4 to 7 stay in the mask without returning
+       credits, so table updates for pipes 0 to 3 stall and power-down cannot recover.
+     - Pipes 4 to 7 leave service and the mask at once, reads to them end with ERROR, their resets
+       are asserted, and the sequencer continues from power-down step 3 (Power domains and
+       sequencing).
+     - bench run power
+   * - S4
+     - moderate
+     - The descriptor and result budgets omit the delay of the top's clock tree to the partitions,
+       so the budgets of the two levels need not add up.
+     - Port budgets at both levels count from the mean clock arrival at the registers, which holds
+       across the levels only with the 15 ps alignment, checked flat (Clocking).
+     - flat timing at SS and FF (not yet run)
+   * - S5
+     - serious
+     - Power-down step 1 ends on full credit counters, which says nothing of the lookup pipeline, so
+       the clamps close on results of descriptors already accepted.
+     - Step 1 sends ``OP_OUT_OF_SERVICE``, which a pipe retires only when its lookup pipeline is
+       empty, so every accepted descriptor returns its result first (Power domains and
+       sequencing).
+     - bench run power
