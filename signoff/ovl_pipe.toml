@@ -39,3 +39,78 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location during layout"
+
+# port budgets of the partition, from the specification's Budgets section
+
+# descriptor, outer edge: the top keeps 0.07 ns of the 0.38 ns for its port buffer and wire
+[[timing.port]]
+name = "desc_*"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# result, outer edge: the top keeps 0.10 ns of the 0.47 ns for its clamp, port buffer and wire
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.57]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# spine port, registered on both sides
+[[timing.port]]
+name = "bc_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# spine port, registered on both sides
+[[timing.port]]
+name = "lrn_*"
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# spine port, registered on both sides
+[[timing.port]]
+name = "rb_*"
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# spine port, registered on both sides
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# spine port, registered on both sides
+[[timing.port]]
+name = "pipe_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan port on the spine edge
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# static test input
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clock pin
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -62,3 +62,76 @@ reason = "outside reset pin, released through a two-flop synchronizer in the hcl
 scheme = "synchroniser"
 from = ["vdd_sw_good"]
 reason = "power good from the board's regulator"
+
+# port budgets beyond the specification's locked entries
+
+# descriptor budget also in shift, where the SDC keeps it
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# result budget also in shift
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# AHB budget also in shift
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports on the west edge
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# static test input
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# regulator request, a register output
+[[timing.port]]
+name = "vdd_sw_req"
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# asynchronous power good, bounded by set_max_delay
+[[timing.port]]
+name = "vdd_sw_good"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# core clock and its asynchronous reset
+[[timing.port]]
+name = "core_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# AHB clock
+[[timing.port]]
+name = "hclk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# asynchronous AHB reset
+[[timing.port]]
+name = "hresetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

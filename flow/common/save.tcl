@@ -1,0 +1,4 @@
+global_connect
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v
