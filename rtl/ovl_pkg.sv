@@ -1,7 +1,7 @@
 package ovl_pkg;
 
   // sizing
-  localparam int MAC_WAYS = 4;
+  localparam int MAC_WAYS = 6;
   localparam int PIPES = 8;
   localparam int SWITCHED_FIRST = 4;
   localparam int MACROS = 6 + MAC_WAYS;
