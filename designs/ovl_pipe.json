@@ -61,6 +61,8 @@
       "rtl/ovl_table_ctrl.sv",
       "rtl/ovl_top.sv",
       "tb/ovl_ref_pkg.sv",
+      "tb/ovl_tb_if.sv",
+      "tb/ovl_bench_pkg.sv",
       "tb/ovl_tb.sv"
     ],
     "inc": [],

@@ -70,6 +70,8 @@
     "top": "ovl_tb",
     "files": [
       "tb/ovl_ref_pkg.sv",
+      "tb/ovl_tb_if.sv",
+      "tb/ovl_bench_pkg.sv",
       "tb/ovl_tb.sv"
     ],
     "inc": [],

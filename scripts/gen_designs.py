@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Writes designs/ovl_top.json and designs/ovl_pipe.json from the RTL file lists."""
 
+import argparse
 import json
 import pathlib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-BENCH_FILES = ["tb/ovl_ref_pkg.sv", "tb/ovl_tb.sv"]
 BENCH_RUNS = ["workload", "learning", "flood", "ecmp", "ahb", "resets", "power", "service", "mbist"]
 MACROS = ["fakeram7_256x34", "fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32", "fakeram_256x64"]
 
@@ -36,6 +36,10 @@ def design(top, files, clocks, reset, more_resets, bench, macros):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "designs"))
+    out = pathlib.Path(parser.parse_args().out)
+    bench_files = [path for path in file_list("tb/bench.f") if not path.startswith("-")]
     pipe_files = file_list("rtl/ovl_pipe.f")
     top_files = file_list("rtl/ovl_top.f")
     rest = [path for path in top_files if path not in pipe_files]
@@ -50,7 +54,7 @@ def main():
         [core_clk, hclk],
         {"port": "core_rst_n", "active": "low", "sync": False},
         [{"port": "hresetn", "active": "low", "sync": False}],
-        {"top": "ovl_tb", "files": BENCH_FILES, "inc": [], "data": [], "seconds": 40, "plusargs": plusargs},
+        {"top": "ovl_tb", "files": bench_files, "inc": [], "data": [], "seconds": 40, "plusargs": plusargs},
         MACROS + ["ovl_pipe"],
     )
     pipe = design(
@@ -61,7 +65,7 @@ def main():
         [],
         {
             "top": "ovl_tb",
-            "files": packages + rest + BENCH_FILES,
+            "files": packages + rest + bench_files,
             "inc": [],
             "data": [],
             "seconds": 40,
@@ -71,7 +75,7 @@ def main():
         MACROS,
     )
     for name, body in (("ovl_top", top), ("ovl_pipe", pipe)):
-        path = ROOT / "designs" / f"{name}.json"
+        path = out / f"{name}.json"
         path.write_text(json.dumps(body, indent=2) + "\n")
 
 
