@@ -223,8 +223,9 @@ module ovl_ahb_slave (
   end
 
   error_two_cycles: assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1)
-    hresp && !hreadyout |=> hresp && hreadyout);
+    ($past(hrst_n) === 1'b1 && $past(hresp && !hreadyout)) -> (hresp && hreadyout));
   payload_stable: assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1)
-    req |=> !req || ($stable(req_flush) && $stable(req_addr) && $stable(req_write) && $stable(req_wdata)));
+    ($past(hrst_n) === 1'b1 && $past(req) && req) -> (req_flush === $past(req_flush) && req_addr === $past(req_addr)
+      && req_write === $past(req_write) && req_wdata === $past(req_wdata)));
 
 endmodule

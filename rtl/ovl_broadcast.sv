@@ -107,6 +107,6 @@ module ovl_broadcast
     end
   end
 
-  sent_in_mask: assert property (@(posedge clk) disable iff (!rst_n) (sent & ~mask) == '0);
+  sent_in_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (sent & ~mask) == '0);
 
 endmodule

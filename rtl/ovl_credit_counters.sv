@@ -84,9 +84,14 @@ module ovl_credit_counters
   assign final_retired = (drained | ~mask) == '1;
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : checks
-    credit_bound: assert property (@(posedge clk) disable iff (!rst_n) count[pipe] <= CREDITS);
-    send_with_credit: assert property (@(posedge clk) disable iff (!rst_n) sent[pipe] |-> available[pipe]);
-    no_spare_credit: assert property (@(posedge clk) disable iff (!rst_n) (credit[pipe] && !pipe_in_reset[pipe]) |-> (count[pipe] < CREDITS || sent[pipe]));
+    logic [2:0] level;
+
+    // a plain signal, because the elaboration for synthesis reads no array in an assertion
+    assign level = count[pipe];
+
+    credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) level <= CREDITS);
+    send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sent[pipe] -> available[pipe]);
+    no_spare_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (credit[pipe] && !pipe_in_reset[pipe]) -> (level < CREDITS || sent[pipe]));
   end
 
 endmodule

@@ -35,6 +35,6 @@ module ovl_engine_schedule (
     end
   end
 
-  single_owner: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({command_owner, sweep_owner, insert_owner}));
+  single_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones({command_owner, sweep_owner, insert_owner}) <= 1);
 
 endmodule

@@ -54,7 +54,6 @@ module ovl_insert_engine
     BACK_READ,
     BACK_WRITE,
     FINAL_WRITE,
-    WAIT_RETIRE,
     RETIRE,
     FAIL,
     ABORT
@@ -94,6 +93,10 @@ module ovl_insert_engine
   logic               row_occupied;
   logic [ROW_W-1:0]   new_row;
   logic               abort_now;
+  logic               draining;
+  logic [2:0]         draining_entry;
+  logic               own_retire;
+  logic               drain_retire;
 
   function automatic logic [7:0] mac_index(input logic [2:0] way, input logic [KEY_W-1:0] key);
     logic [7:0] index;
@@ -192,7 +195,7 @@ module ovl_insert_engine
           message = {OP_WRITE, T_MAC0 + 4'(destination_way), destination_index, row_data};
         end
         FINAL_WRITE: begin
-          message_valid = 1'b1;
+          message_valid = !draining;
           message_final = 1'b1;
           message = {OP_WRITE, T_MAC0 + 4'(destination_way), destination_index, new_row};
         end
@@ -206,12 +209,31 @@ module ovl_insert_engine
   assign read_abort = abort_now;
 
   // pending table handshakes
+  // the engine moves on to the next entry while the last one drains, and retires it when the port is free
   assign take = state == TAKE;
-  assign retire = state inside {RETIRE, FAIL, ABORT};
+  assign own_retire = state inside {RETIRE, FAIL, ABORT};
+  assign drain_retire = draining && final_retired && !own_retire && !take;
+  assign retire = own_retire || drain_retire;
   assign retire_keep = state == ABORT;
   assign retire_drop = state == FAIL;
-  assign retire_index = entry;
+  assign retire_index = own_retire ? entry : draining_entry;
   assign hold = take || retire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (state == FINAL_WRITE && message_taken) begin
+      draining <= 1'b1;
+    end else if (drain_retire) begin
+      draining <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FINAL_WRITE && message_taken) begin
+      draining_entry <= entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,12 +288,7 @@ module ovl_insert_engine
         end
         FINAL_WRITE: begin
           if (message_taken) begin
-            state <= WAIT_RETIRE;
-          end
-        end
-        WAIT_RETIRE: begin
-          if (final_retired) begin
-            state <= RETIRE;
+            state <= IDLE;
           end
         end
         default: begin
@@ -362,10 +379,11 @@ module ovl_insert_engine
       insert_done <= state == FINAL_WRITE && message_taken && !final_move;
       move_done <= state == FINAL_WRITE && message_taken && final_move;
       insert_fail <= state == FAIL;
-      finish <= retire;
+      finish <= own_retire || (state == FINAL_WRITE && message_taken);
     end
   end
 
-  path_slot_new: assert property (@(posedge clk) disable iff (!rst_n) (state == SELECT && candidate != '0) |-> candidate[first_candidate]);
+  one_draining: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == FINAL_WRITE && message_taken && draining));
+  path_slot_new: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state == SELECT && candidate != '0) -> candidate[first_candidate]);
 
 endmodule

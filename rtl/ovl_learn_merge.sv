@@ -127,6 +127,6 @@ module ovl_learn_merge
     end
   end
 
-  grant_once: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+  grant_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(grant) <= 1);
 
 endmodule

@@ -50,6 +50,6 @@ module ovl_learn_queue
   assign head_valid = count != 2'd0;
   assign head_data = entry[read_pointer];
 
-  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  pop_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop -> head_valid);
 
 endmodule

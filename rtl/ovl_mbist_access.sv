@@ -98,6 +98,6 @@ module ovl_mbist_access
   end
 
   refused_no_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    request && refused |=> mbist_start == '0);
+    ($past(rst_n) === 1'b1 && $past(request && refused)) -> mbist_start == '0);
 
 endmodule

@@ -253,8 +253,8 @@ module ovl_pending_table
   assign entry_valid = valid;
   assign full = valid == '1;
 
-  waiting_valid: assert property (@(posedge clk) disable iff (!rst_n) (waiting & ~valid) == '0);
-  take_needs_head: assert property (@(posedge clk) disable iff (!rst_n) take |-> head_valid);
-  one_push: assert property (@(posedge clk) disable iff (!rst_n) !(do_allocate && retire));
+  waiting_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (waiting & ~valid) == '0);
+  take_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take -> head_valid);
+  one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(do_allocate && retire));
 
 endmodule

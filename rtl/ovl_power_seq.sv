@@ -185,8 +185,8 @@ module ovl_power_seq
 
   // clamps open only on a requested rail with clocks running and resets released
   clamp_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    clamp != '1 |-> clock_enable && (switched_rst_n == '1) && request_on);
+    clamp != '1 -> clock_enable && (switched_rst_n == '1) && request_on);
   clock_on_rail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    clock_enable |-> request_on);
+    clock_enable -> request_on);
 
 endmodule

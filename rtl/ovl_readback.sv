@@ -21,7 +21,7 @@ module ovl_readback
 );
 
   localparam int PAIRS = PIPES / 2;
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 4;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam logic [3:0] GUARD_CYCLES = 4'd10;
 
@@ -138,8 +138,8 @@ module ovl_readback
   assign row_valid = count != 3'd0;
   assign row_data = buffer[read_pointer];
 
-  read_bound: assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, outstanding} + {1'b0, count}) <= 4'(DEPTH));
-  one_pipe_read: assert property (@(posedge clk) disable iff (!rst_n) (read_sent && outstanding != 3'd0) |-> read_pipe == current_pipe);
-  pop_needs_row: assert property (@(posedge clk) disable iff (!rst_n) row_pop |-> row_valid);
+  read_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ({1'b0, outstanding} + {1'b0, count}) <= 4'(DEPTH));
+  one_pipe_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_sent && outstanding != 3'd0) -> read_pipe == current_pipe);
+  pop_needs_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_pop -> row_valid);
 
 endmodule

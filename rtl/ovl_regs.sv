@@ -392,6 +392,7 @@ module ovl_regs
                        : 4'(access_addr - A_INSERTS + 10'(PIPES));
 
   command_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    cmd_valid && !cmd_ready |=> cmd_valid && $stable(cmd_op) && $stable(cmd_index) && $stable(cmd_data));
+    ($past(rst_n) === 1'b1 && $past(cmd_valid && !cmd_ready)) -> (cmd_valid && cmd_op === $past(cmd_op)
+      && cmd_index === $past(cmd_index) && cmd_data === $past(cmd_data)));
 
 endmodule

@@ -232,6 +232,7 @@ module ovl_restore_sweep
   end
 
   assign row_pop = write_request && message_taken;
+
   // pipes whose clear ends a little later still join before the first row is copied
   assign absorb = running && state == SHADOWS && join_wait != '0;
   assign sweep_join = (start && !active) || absorb;
