@@ -5,9 +5,14 @@ The review was made on the plan and the requirements alone by readers outside th
 concrete cases through the plan and reported only faults they could show, and later work that
 changes the architecture gets the same review. Rows R1 to R19 come from the review of the first plan
 and rows S1 to S5 from the review of the revised plan. Sections named in the fix column are those of
-the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs and run
-records are those planned in the specification (Verification), and a row is closed when its run
-passes.
+the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs are those of
+the specification (Verification), and run records are named by their titles. A row is closed when
+its run passes.
+
+The bench runs passed on the RTL in both simulators when last run, and the runs of Protocol models
+pass. Sign-off's checks of the bench on the netlists, of coverage and of mutants have not passed
+yet. The scan shift simulation, the off-state simulation, flat timing and the drop at the workload's
+activity have not been run, so the rows that rest on them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +30,7 @@ passes.
        next hop.
      - Offset (flow hash bits 31:16 x count) >> 16, always below count, address (base + offset)
        mod 256, count 0 an empty group, and the multiply in a stage of its own (The pipe).
-     - bench run ecmp, and an assertion in the RTL that the offset is below the count
+     - bench run ecmp, and the assertion ``offset_below_count`` in ``ovl_ecmp_select``
    * - R2
      - serious
      - At full rate four queued MAC writes take about 40 cycles, but power-down clamped after
@@ -34,7 +39,7 @@ passes.
      - Power-down step 1 ends only with full credit counters and no read outstanding, completion
        counts the current mask, counters are held full during ``pipe_rst_n``, and a running sweep
        is stopped (The top, Power domains and sequencing).
-     - bench run power, Protocol models
+     - bench run power, Protocol models (``messages_credits_lost``)
    * - R3
      - serious
      - Returning pipes accepted descriptors at ``pipe_ready``, before the restore sweep, and missed
@@ -42,7 +47,7 @@ passes.
      - Returning pipes join the mask when the sweep starts, inserts pause, pending entries reach
        their shadows first, and an in-order ``OP_IN_SERVICE`` ends the sweep (Learning and the
        insert engine).
-     - bench run power, Protocol models
+     - bench run power, Protocol models (``messages_no_shadow_copy``, ``messages_split_sweep``)
    * - R4
      - serious
      - In shift the scan flops of the power-control register drive the clamps and ``vdd_sw_req``
@@ -50,7 +55,8 @@ passes.
        request.
      - While ``test_mode`` is 1, gates after the register bits hold the clamps open and
        ``vdd_sw_req`` high, with case analysis in shift (Power domains and sequencing).
-     - scan shift simulation at both levels (not yet run)
+     - scan shift simulation at both levels (not run yet), and bench run ahb, which checks that
+       ``test_mode`` holds ``vdd_sw_req`` high
    * - R5
      - serious
      - ``hresetn`` alone during a slow table access lets the old acknowledge complete the first new
@@ -62,24 +68,27 @@ passes.
      - serious
      - The 84 um MAC macros did not fit a 75 um south half, and stacking the other macros in the
        same columns used 147.6 of 150 um, leaving no north band.
-     - MAC ways in one south row of two facing pairs, the six smaller macros in one 42 um row above,
+     - MAC ways in one south row of facing pairs (three at 6 ways), the six smaller macros in one
+       42 um row above,
        a north band of at least 20 um, channels of at least 14 um, and the outline derived for the
        chosen ``MAC_WAYS`` (Floorplan).
-     - partition floorplan run record, and the floorplan check in CI
+     - run record "ovl_pipe: six MAC ways" (square core of 159.7 x 159.8 um, north band
+       31.6 um), and the floorplan check in CI (run record "ovl_pipe: first flow checks")
    * - R7
      - serious
      - ``res_p4_data`` passes a clamp and a port buffer, about 90 ps at SS in RVT, against the
        0.05 ns left to the top, so the top fails by construction.
      - Partition pins get 0.45 ns in and 0.57 ns out, leaving 0.07 ns and 0.10 ns to the top
        (Budgets).
-     - sign-off timing of the top, and flat timing at SS and FF (neither run yet)
+     - run record "ovl_pipe: whole sign-off" (the partition meets its 0.45 and 0.57 ns budgets at
+       every corner); sign-off timing of the top and flat timing at SS and FF not run yet
    * - R8
      - moderate
      - With (M, V1) pending and its final write issued, a request (M, V2) merges and the entry
        retires on the V1 credits, leaving V1 in the tables until M sends again.
      - A merge that changes the VTEP after the engine has read the entry sets a redo flag, and the
        entry is written again before it retires (Learning and the insert engine).
-     - bench run learn_moves, Protocol models
+     - bench run learning, Protocol models (``messages_no_redo``)
    * - R9
      - moderate
      - The source check ignored the pending shadow, so a packet from a moving MAC via its old VTEP
@@ -87,28 +96,34 @@ passes.
        requests under load.
      - The source key is compared with the pending shadow too, and a pending hit with the same VTEP
        raises no request (The pipe).
-     - bench run learn_flood
+     - bench run flood, and bench run learning for a packet through the old VTEP while a move is
+       pending, Protocol models (``pipeline_source_without_shadow``)
    * - R10
      - moderate
      - No signal can cross over the keep-out, and the 1,090 tracks beside it cannot carry about
        1,600 signals with a learn bus and a read-back bus per pipe.
      - Keep-out centred vertically, at most 600 signals past it on M2 to M6, learn requests and
        read-back merged along the spine (Floorplan, Crossing past the keep-out).
-     - top placement run record, with the congestion map around the keep-out
+     - run record "ovl_top: clock tree, routing and GDS" (Routing), 249 signals past the keep-out
+       with the congestion map around it
    * - R11
      - moderate
      - A balanced top tree leaves partition registers 0.2 to 0.3 ns later than the top's, so spine
        ports lose that setup margin and ``bc_data`` misses hold at FF on about 1,200 pins.
      - The top tree reaches each partition clock pin early by its insertion delay, so registers on
        both sides are within 15 ps, and spine ports have hold budgets (Clocking, Budgets).
-     - flat timing at SS and FF (not yet run), and the port-skew check of sign-off
+     - run record "ovl_top: clock tree, routing and GDS" (Clock tree), where the alignment after
+       routing is 26.9 ps at SS and 25.9 ps at FF and misses the 15 ps rule; flat timing at SS and
+       FF not run yet. Open.
    * - R12
      - moderate
      - A bump for each rail at every other site only roughly doubles the drop, and adding 4 or 2 mW
        on top of the macros' Liberty power overstated macro power by half.
      - Wide, dense M8 and M9 straps, the limit shared as 2.0% top and 0.4% partition, macro power
        added net of Liberty, and an early IR check of the top grid (Power grid).
-     - IR runs at both levels, with maps (not yet run)
+     - estimates in run records "ovl_top: power grid, bumps and early drop" (1.17%, 1.33% and
+       1.23% against 2.0%) and "ovl_pipe: whole sign-off" (Drop, 0.26% and 0.27% against 0.4%);
+       sign-off's drop at the workload's activity, with maps, not run yet
    * - R13
      - moderate
      - With synchronous resets and the partition clock gated while off, a pipe reset could be
@@ -137,7 +152,8 @@ passes.
      - A displacement path that visits a slot twice (N to a, A to b, B to a, A to c) writes backward
        into a state where B is in no way.
      - A path never visits one slot twice (Learning and the insert engine).
-     - bench run learn_moves, Protocol models
+     - bench run learning (a path whose way rotation meets its own first slot), Protocol models
+       (``pipeline_forward_moves``)
    * - R17
      - minor
      - A five-bit one-hot miss code cannot hold six causes.
@@ -148,21 +164,22 @@ passes.
      - Port buffers (2,576) and clamps (about 1,200) alone make a quarter of the top's 15,000-cell
        estimate.
      - Both counted from the port widths and checked at the first synthesis (Budgets).
-     - first synthesis run record of the top
+     - run record "ovl_top: placement with the partition abstract"; the top's synthesis is about
+       27,400 to 27,955 cells against the estimate of 15,000 (Budgets)
    * - R19
      - minor
      - The clamp enable is unknown until reset has acted, and waiting for BIST done on an off pipe
        hangs.
      - The clamp register resets to clamped, checks start after reset, and BIST starts only on
        powered pipes (Power domains and sequencing, Test).
-     - off-state simulation (not yet run), and bench run mbist
+     - off-state simulation (not run yet), and bench runs mbist and ahb (refused starts)
    * - S1
      - serious
      - A MAC seen from two VTEPs in turn sets its redo flag again after each write, so the insert
        engine rewrites it for ever and no other entry, table command or restore step is served.
      - A redone entry goes behind all other waiting entries after each write, and table commands
        and restore steps are served before it (Learning and the insert engine).
-     - bench run learn_moves
+     - bench run learning, Protocol models (``messages_redo_first``)
    * - S2
      - serious
      - After ``hresetn`` during a slow access the acknowledge is still low, so the slave starts a
@@ -184,7 +201,7 @@ passes.
        so the budgets of the two levels need not add up.
      - Port budgets at both levels count from the mean clock arrival at the registers, which holds
        across the levels only with the 15 ps alignment, checked flat (Clocking).
-     - flat timing at SS and FF (not yet run)
+     - flat timing at SS and FF (not run yet). Open.
    * - S5
      - serious
      - Power-down step 1 ends on full credit counters, which says nothing of the lookup pipeline, so

@@ -26,16 +26,19 @@ and placed eight times in the top ``ovl_top``.
      - Instances
      - Supply
      - Cell estimate
+     - Cells synthesized
    * - partition
      - ``ovl_pipe``
      - ``u_pipe0`` to ``u_pipe7``
      - VDD for 0 to 3, VDD_SW for 4 to 7
      - 25,000 each
+     - 15,136 each
    * - top
      - ``ovl_top``
      - one
      - VDD
      - 15,000
+     - about 27,400 to 27,955
 
 VDD_SW is turned off by the board's regulator for the 1.6 Tb/s product, and pipes 0 to 3 then carry
 the traffic alone. Both rails have the same voltage and VSS is shared.
@@ -47,8 +50,12 @@ contains the AHB-Lite slave, the register block, the learning queues, the pendin
 insert engine, the broadcast driver, the read-back merge, the power sequencer, the clamps and the
 test access registers.
 
-The parameter ``MAC_WAYS`` sets the number of MAC ways, each one 256x128 macro. It is 4, and 3 to 6
-are accepted. Figures in this document are for 4.
+The parameter ``MAC_WAYS`` sets the number of MAC ways, each one 256x128 macro. It was planned at 4,
+with 3 to 6 accepted, and is 6. The first synthesis gave 13,055, 13,742 and 15,136 cells at 3, 4 and
+6 ways, and 6 came nearest the estimate of 25,000 cells (run record "ovl_pipe: six MAC ways"). A
+partition therefore holds 12 macros and the design 96, where the requirements speak of about 80 at
+the planned 4 ways. Figures in this document are for 6. The cell counts of both levels are discussed
+under Budgets.
 
 Two clocks are used. ``core_clk`` runs at 1.06 GHz (0.943 ns) and clocks the pipes and almost all of
 the top. ``hclk`` runs at 500 MHz (2.0 ns), is asynchronous to ``core_clk`` and clocks only the AHB
@@ -103,7 +110,7 @@ and the bridge-domain part is folded in with one XOR in stage 3, after the VNI l
 the bridge domain. The multiply of the member offset takes a whole stage, and the offset is always
 below the count.
 
-The MAC read-to-compare path in slots A and B is the critical path. Four 128-bit rows are read and
+The MAC read-to-compare path in slots A and B is the critical path. Six 128-bit rows are read and
 each is compared against the 57-bit key (bridge domain and MAC) in the same cycle. The macro's
 clock-to-output is 0.218 ns in its typical-only model and 0.240 ns with the 10% derate that such a
 model carries, which leaves about 0.68 ns of the 0.918 ns (period less setup uncertainty) for the
@@ -141,16 +148,15 @@ The AHB slave sits at the west end of the spine, next to its pins. It carries ea
 data when it takes a request, and the slave holds them stable until the acknowledge has been seen.
 
 The register block holds configuration, status and drop counters, table access, power control and
-the test access registers that start memory BIST and collect its results. It sits beside the AHB
-slave.
+the test access registers that start memory BIST and collect its results.
 
-A two-entry learning queue sits beside the spine ports of each pipe. The queues are merged along the
-spine, round-robin among the pipes, into one request a cycle towards the pending-insert table.
+Each pipe has a two-entry learning queue at the top. The queues are merged along the spine,
+round-robin among the pipes, into one request a cycle towards the pending-insert table.
 
-The pending-insert table has eight entries keyed by bridge domain and MAC. It and the insert engine
-sit near pipe 0, whose tables are the master copy. The engine makes in-place updates of moved MACs,
-inserts into empty ways and cuckoo displacements. It also runs the restore sweep after power-up and
-carries out the AHB table commands and configuration writes.
+The pending-insert table has eight entries keyed by bridge domain and MAC. Pipe 0's tables are the
+master copy. The engine makes in-place updates of moved MACs, inserts into empty ways and cuckoo
+displacements. It also runs the restore sweep after power-up and carries out the AHB table commands
+and configuration writes.
 
 The broadcast driver sends one 143-bit message bus to all pipes, with one valid and one credit per
 pipe. The bus runs as a trunk along the spine with a pipeline register before each pair of
@@ -167,6 +173,11 @@ The power sequencer steps the clamps, the pipe resets, the partition clock gates
 the request to the regulator. The clamps are AND gates powered from VDD on all outputs of
 ``u_pipe4`` to ``u_pipe7``, placed in the spine for the spine ports and in the south edge strip for
 the results.
+
+Apart from the AHB slave, which stays at the west end next to its pins, the logic of the top is
+placed by timing with no region of its own. In the routed top most of it, the pending-insert table
+and the insert engine included, stands in the spine just east of the keep-out, in front of pipes 1
+and 5 (run record "ovl_top: clock tree, routing and GDS", Routing).
 
 Learning and the insert engine
 ------------------------------
@@ -187,12 +198,17 @@ behind all other waiting entries, to be written again. Table commands and restor
 are served before it. A MAC that is seen from two VTEPs in turn therefore cannot hold the engine
 while other entries wait.
 
+A packet of a moved MAC that comes through its old VTEP after the move's learn request was raised,
+but before the move's ``OP_PENDING`` has been applied in that pipe, is compared with the old row and
+raises no request. The move stands, so the last learn request wins, not the last packet, until the
+MAC sends again. The Novarupta-OVL interface (Outcomes where requests meet) states this outcome.
+
 Table commands and configuration writes are carried out between two inserts, never inside one, and
-between two steps of a running restore sweep. The sweep writes the pending entries to the returning
-pipes' shadows, then copies all rows of pipe 0's tables and the configuration. At ``MAC_WAYS`` = 4
-that is 2 x 256 VNI rows, 4 x 256 MAC rows, 2 x 128 endpoint rows, 256 group rows and 256 member
-rows (2,304 rows), 19 configuration values and up to eight pending entries. It ends with an in-order
-``OP_IN_SERVICE`` for each returning pipe whose service bit is set.
+between two steps of a running restore sweep. The sweep writes all eight pending entries to the
+returning pipes' shadows, empty ones as clears, then copies all rows of pipe 0's tables and the
+configuration. At ``MAC_WAYS`` = 6 that is 2 x 256 VNI rows, 6 x 256 MAC rows, 2 x 128 endpoint
+rows, 256 group rows and 256 member rows (2,816 rows) and 19 configuration values. It ends with an
+in-order ``OP_IN_SERVICE`` for each returning pipe whose service bit is set.
 
 Clocking
 --------
@@ -208,6 +224,11 @@ Port budgets at both levels count from the mean clock arrival at the registers o
 top's clock trunk delay to a partition is therefore inside the budget only if the partition's
 registers are aligned with the top's registers by the 15 ps rule above. Sign-off of each level alone
 cannot see this, so flat timing across the hierarchy at SS and FF checks it.
+
+As built, routing adds skew that the tree could not foresee. After routing and a trim of the
+threshold flavours of the clock cells, the registers on the two sides of the spine ports are 26.9 ps
+apart at SS and 25.9 ps at FF (run record "ovl_top: clock tree, routing and GDS", Clock tree), so
+the 15 ps rule is missed. Flat timing has not been run yet.
 
 ``hclk`` clocks only the AHB slave, and its tree is local to the west end of the spine. Signals
 between ``hclk`` and ``core_clk`` are limited to the request and acknowledge of the handshake, each
@@ -247,7 +268,9 @@ A reset of ``pipe_rst_n`` alone returns that pipe's lookup pipeline, table-port 
 shadow, configuration flops, counters and in-service flag to reset. Its credit counter at the top is
 held full meanwhile, and its tables are cleared after release. The pipe resets are driven by the
 power sequencer, so apart from ``core_rst_n`` only pipes 4 to 7 are reset alone, and they return
-through the restore sweep.
+through the restore sweep. The sweep is skipped only while no table write has been sent since pipe 0
+last joined the mask and no configuration write has been made since ``core_rst_n``, because every
+table is then still empty.
 
 The exact outcomes are given in the Novarupta-OVL interface (Clocks and resets).
 
@@ -280,8 +303,9 @@ inserts pause, and the restore sweep runs.
 If ``vdd_sw_good`` falls while the pipes are on, the clamps are asserted at once, pipes 4 to 7 leave
 service and the mask at once, reads to them end with ERROR, their resets are asserted, and the
 sequencer continues from step 3. Their credit counters are then held full, so inserts and table
-writes for pipes 0 to 3 go on, and a later power-up follows the normal sequence. The event is
-flagged in ``IRQ_STATUS``.
+writes for pipes 0 to 3 go on. The hardware clears ``PWR_CTRL`` bit 0, so the pipes stay off until
+software writes 1 again, and that power-up follows the normal sequence. The event is flagged in
+``IRQ_STATUS``.
 
 While ``test_mode`` is 1 the clamps are held open and ``vdd_sw_req`` is held high by gates after the
 register bits, so that scan shifts through all partitions with all rails on. The register fields and
@@ -292,19 +316,29 @@ Test
 
 All flops at both levels are scan flops. Each partition has four chains of near-equal length,
 stitched by location after global placement. The partition's ``scan_out`` is 0 in the RTL. The top
-has the five chains of the Novarupta-OVL interface (Ports of ovl_top). Chains 0 to 3 run on
-``core_clk`` through the core registers of the top and then through chain N of each pipe from 0 to
-7. Chain 4 runs on ``hclk`` through the AHB slave. No chain mixes ``core_clk`` and ``hclk``, and no
-chain ends on the first stage of a synchronizer.
+has five chains. Chain N of the top, for N from 0 to 3, runs on ``core_clk`` from ``scan_in[N]``
+through chain N of each pipe from 0 to 7 and then through a quarter of the top's own ``core_clk``
+registers to ``scan_out[N]``. The RTL joins the pipes' chains in that order, and the layout stitches
+the top's registers on behind them. Chain 4 runs on ``hclk`` through the AHB slave. No chain mixes
+``core_clk`` and ``hclk``, and no chain ends on the first stage of a synchronizer.
+
+The partition has 3,896 registers (run record "ovl_pipe: clock tree, routing and GDS"), so each of
+its chains holds 974 flops. The top's synthesis gives 7,218 ``core_clk`` registers and 109 on
+``hclk``, so chains 0 to 3 hold about 8 x 974 + 1,805 = 9,597 flops each, which take about 96 us to
+load at 100 MHz, and chain 4 holds 109. The hops from one partition's ``scan_out`` to the next
+partition's ``scan_in`` carry nothing in ``func``, where ``scan_en`` holds every scan flop on its D
+input. They are false paths in that mode and are timed in ``shift`` (run record "ovl_top: clock
+tree, routing and GDS", Clock tree).
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``ovl_clock_gate``. Their test enable is the OR
 of ``scan_en`` and ``test_mode``.
 
 Each partition has a memory BIST controller that runs March C- on all its macros in parallel through
 the SRAM wrappers. March C- makes 10 accesses per row, so the 256-row macros take 2,560 cycles
-(about 2.4 us), after which the tables are cleared. BIST runs only on a pipe that is out of service,
-and on pipe 0 only while all pipes are out of service. The test access registers at the top start it
-and collect done and one fail bit per macro, as the Novarupta-OVL interface (Memory BIST) states.
+(about 2.4 us). Its last write pass leaves every row 0, so the tables are clear when it ends. BIST
+runs only on a pipe that is out of service, and on pipe 0 only while all pipes are out of service.
+The test access registers at the top start it and collect done and one fail bit for each of the 12
+macros, as the Novarupta-OVL interface (Memory BIST) states.
 
 Floorplan
 ---------
@@ -332,9 +366,9 @@ or MY, with pins facing logic.
      - 750.1
    * - MAC
      - 256x128
-     - 4
+     - 6
      - 16.72 x 84
-     - 5,617.9
+     - 8,426.9
    * - endpoint
      - 128x64
      - 2
@@ -352,29 +386,37 @@ or MY, with pins facing logic.
      - 702.2
    * - total
      -
-     - 10
+     - 12
      -
-     - 8,143.7
+     - 10,952.7
 
-The MAC ways stand in one row along the south edge, nearest the broadcast pins, as two facing pairs.
-Way 0 (MY) and way 1 (R0) face one compare channel, and way 2 (MY) and way 3 (R0) another. A compare
-channel is at least 14 um wide, because narrower rows beside a macro get no taps, and it must hold
-the hold buffers that the macro inputs need. The MAC row is then at least 2 x (16.72 + 14 + 16.72)
-= 94.9 um wide and 84 um tall.
+The MAC ways stand in one row along the south edge, nearest the broadcast pins, as three facing
+pairs. Way 0 (MY) and way 1 (R0) face one compare channel, way 2 (MY) and way 3 (R0) a second and
+way 4 (MY) and way 5 (R0) a third, and the back edges of neighbouring pairs abut. A compare channel
+holds at least 14 um of rows, because narrower rows beside a macro get no taps, and it must hold the
+hold buffers that the macro inputs need. With the 1 um halo on each side, the macros of a pair are
+at least 16 um apart, so the MAC row is at least 6 x 16.72 + 3 x 16 = 148.3 um wide and 84 um tall.
 
 The six smaller macros stand side by side in a 42 um row above the MAC row, in data-flow order (VNI,
 endpoint, group, member). They face three channels, VNI way 0 with way 1, endpoint way 0 with way 1,
-and group with member, which takes 76.4 um of macros and 42 um of channels, 118.4 um in all.
+and group with member, which takes 76.4 um of macros and at least 3 x 16 = 48 um of channels, 124.4
+um in all. The table row stands 2.16 um (eight rows) above the MAC row, because the lowest pins of
+the table macros otherwise touch the tops of the MAC ways and the router leaves spacing errors
+there.
 
-A north band of at least 20 um stays free of macros for the descriptor and result registers. The
-height is therefore at least 84 + 42 + 20 = 146 um, and 150 um is taken, which leaves a 24 um band.
+A north band of at least 20 um stays free of macros for the descriptor and result registers, so the
+core is at least 84 + 2.16 + 42 + 20 = 148.2 um tall.
 
-The logic is estimated at 25,000 cells of about 0.16 um2, or 4,000 um2. At 53% utilization the core
-needs (4,000 + 8,143.7) / 0.53 = 22,913 um2, which at 150 um height is 152.8 um wide. Both macro
-rows fit this width. The first floorplan takes 156 x 150 um (23,400 um2), which is 51.9% at the
-estimate and leaves room for 6% more logic before 53% is reached. Synthesis fixes the outline for
-the chosen ``MAC_WAYS``, as width = (logic area + macro area) / (0.53 x 150 um), with the height
-kept at 150 um. Each MAC way adds 1,404.5 um2 of macro.
+The outline is derived by the floorplan script from the synthesized netlist. The core area is the
+area of the cells, every flop counted as its scan flop, and of the macros at 53% utilization. The
+height is the larger of the stack above and the square root of that area, and the width follows from
+the area. At 6 ways the cells take 2,581 um2 and the macros 10,952.7 um2, so the core needs (2,581 +
+10,952.7) / 0.53 = 25,536 um2. Its square root, 159.8 um, exceeds the 148.2 um of the macro rows and
+the band, so the core is square, about 159.7 x 159.8 um, and the partition with its 1.08 um margins
+measures 161.89 x 162.00 um (run record "ovl_top: power grid, bumps and early drop"). Both macro
+rows fit this width. The channels come out at 19.8 to 19.9 um in the MAC row and 27.8 um in the
+table row, and the north band at 31.6 um (run record "ovl_pipe: six MAC ways"). Each MAC way adds
+1,404.5 um2 of macro.
 
 Top
 ~~~
@@ -382,29 +424,37 @@ Top
 The top die holds two rows of four partitions around a 60 um spine that holds the logic of the top.
 Partitions are 10 um apart in a row, within the channel limit of 12 um. An 8 um strip along the
 north and south edges holds the descriptor and result port buffers, and the south strip also holds
-the result clamps. With a 2 um margin at the west and east ends the die is
+the result clamps. A 2 um margin at the west and east ends and the 1.08 um core margin on every side
+complete the die. With partitions of 161.89 x 162.00 um the die is
 
-* 4 x 156 + 3 x 10 + 2 x 2 = 658 um wide, and
-* 2 x 150 + 60 + 2 x 8 = 376 um tall.
+* 4 x 161.89 + 3 x 10 + 2 x (2 + 1.08) = 683.72 um wide, rounded up to the 0.054 um site, 683.75 um,
+  and
+* 2 x 162.00 + 60 + 2 x (8 + 1.08) = 402.16 um tall, rounded up to whole 0.27 um rows, 402.30 um.
 
-From the south, the south strip spans 0 to 8 um, the south row 8 to 158 um, the spine 158 to 218 um,
-the north row 218 to 368 um and the north strip 368 to 376 um. Pipes 0 to 3 stand R0 in the north
-row and pipes 4 to 7 MX in the south row, pipe 0 and pipe 4 at the west end. AHB, power control,
-clock, reset and scan pins are on the west edge. Descriptor and result pins of pipes 0 to 3 are on
-the north edge and those of pipes 4 to 7 on the south edge, in line with their partitions.
+These are the figures of the routed top (run record "ovl_top: clock tree, routing and GDS"). The
+partitions stand on whole rows and sites, so from the south the south strip ends at 9.18 um, the
+south row spans 9.18 to 171.18 um, the spine 171.18 to 231.12 um and the north row 231.12 to
+393.12 um. The partitions start at x = 3.12, 174.96, 346.85 and 518.78 um. Pipes 0 to 3 stand R0 in
+the north row and pipes 4 to 7 MX in the south row, pipe 0 and pipe 4 at the west end. AHB, power
+control, clock, reset and scan pins are on the west edge. Descriptor and result pins of pipes 0 to
+3 are on the north edge and those of pipes 4 to 7 on the south edge, in line with their partitions.
+The channels between partitions and the ends of the partition rows hold no cell rows, so every cell
+of the top stands on VDD in a strip or in the spine.
 
 The analog keep-out is 30 x 30 um in the spine, centred vertically and a third of the die width from
-the west edge. Its centre is at x = 658 / 3 = 219 um and y = 188 um, so it spans 204 to 234 um by
-173 to 203 um, in front of pipes 1 and 5. It takes no cells and no routing on M1 to M6.
+the west edge. Its centre is at x = 683.75 / 3 = 227.9 um and near y = 201.2 um, and on the site and
+row grid it spans 212.92 to 242.92 um by 186.03 to 216.03 um, in front of pipes 1 and 5. It takes no
+cells and no routing on M1 to M6, and the rows beside it are removed too, since their rails would
+run into its obstructions.
 
 Crossing past the keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 M7 is vertical and M8 and M9 carry power, so no east-west signal can cross over the keep-out. It
-must use the two 15 um bands of the spine above and below it. The east-west layers there are M2, M4
-and M6. M2 holds the cells' pins and rails and is not counted. The ASAP7 technology LEF gives M4 a
-pitch of 0.048 um and M6 a pitch of 0.064 um, so the 30 um of the two bands hold 30 / 0.048 = 625
-tracks of M4 and 30 / 0.064 = 468 tracks of M6, 1,093 in all.
+must use the two bands of the spine above and below it, 15.09 and 14.85 um as built. The east-west
+layers there are M2, M4 and M6. M2 holds the cells' pins and rails and is not counted. The ASAP7
+technology LEF gives M4 a pitch of 0.048 um and M6 a pitch of 0.064 um, so the 30 um of the two
+bands hold about 30 / 0.048 = 625 tracks of M4 and 30 / 0.064 = 468 tracks of M6, 1,093 in all.
 
 At most 600 signals are planned past the keep-out. Counted from the port widths, with the spine
 ports of pipes 1 and 5 taken as east of it, the six pipes east of it need these signals.
@@ -428,35 +478,41 @@ ports of pipes 1 and 5 taken as east of it, the six pipes east of it need these 
      - 129
    * - ``pipe_ready`` and ``pipe_rst_n``
      - 12
-   * - ``mbist_start``, ``mbist_done`` and 10 fail bits per pipe
-     - 72
+   * - ``mbist_start``, ``mbist_done`` and 12 fail bits per pipe
+     - 84
    * - clock gate and clamp enables of pipes 5 to 7
      - 6
    * - reset of the trunk and merge registers, ``core_clk``
      - 2
-   * - scan chains 0 to 3, crossing four times each (pipe 0 to 1, 3 to 4, 4 to 5, 7 to
-       ``scan_out``), ``scan_en``, ``test_mode``
+   * - scan chains 0 to 3, crossing at least four times each (pipe 0 to 1, 3 to 4, 4 to 5, and
+       from pipe 7 through the top's registers to ``scan_out``), ``scan_en``, ``test_mode``
      - 18
    * - total
-     - 492
+     - 504
 
-That leaves 108 signals of the planned 600 for change, and about 490 tracks for the via stacks of
+That leaves 96 signals of the planned 600 for change, and about 490 tracks for the via stacks of
 the top's grid and for local wiring in the bands. One learn bus and one read-back bus per pipe would
 add 5 x (90 + 129) = 1,095 signals, which is why both are merged along the spine.
+
+The global route of the top counted 249 signals whose routes cross both the west and the east edge
+of the keep-out within the spine, most of them on M2, M4 and M6 (run record "ovl_top: clock tree,
+routing and GDS", Routing). The count follows placement, which put most of the top's logic east of
+the keep-out, so it can change from run to run, and the limit of 600 stays the plan's.
 
 Power grid
 ----------
 
 Partitions bring VDD and VSS out as M6 pins. The grid of the top uses M7 to M9, of which M8 and M9
-carry power only. Over the south row the straps are VDD_SW and elsewhere VDD. The south strip's VDD,
+carry power only, with M5 and M6 straps over the strips and the spine for the top's own cells. Over the south row the straps are VDD_SW and elsewhere VDD. The south strip's VDD,
 which feeds its port buffers and clamps, is carried over the south row on separate M9 straps.
 
 Bumps sit on a 50 um grid, with VSS at every other site in a checkerboard, VDD_SW over the south row
-and VDD elsewhere. With the grid centred on the die there are 13 columns (x = 29 to 629 um) and 7
-rows (y = 38 to 338 um). Three rows lie over each partition row and one over the spine, which gives
-46 VSS, 26 VDD and 19 VDD_SW bumps. Each bump is modelled as source points on the M9 straps under a
-16 um pad. Each rail has a bump at every other site only, which roughly doubles the drop seen with a
-bump at each site, so the M8 and M9 straps must be wide and dense.
+and VDD elsewhere. With the grid centred on the die there are 13 columns (x = 41.9 to 641.9 um) and
+8 rows (y = 26.15 to 376.15 um). Three rows lie over each partition row and two over the spine,
+which gives 52 VSS, 33 VDD and 19 VDD_SW bumps, 104 in all (run record "ovl_top: power grid, bumps
+and early drop"). Each bump is modelled as source points on the M9 straps under a 16 um pad. Each
+rail has a bump at every other site only, which roughly doubles the drop seen with a bump at each
+site, so the M8 and M9 straps must be wide and dense.
 
 The static IR limit is 3% at 1.25 times peak power. Drop scales with current, so this is 3 / 1.25 =
 2.4% at peak power. The levels' drops add, so the limit is shared as 2.0% for the top grid and 0.4%
@@ -477,26 +533,33 @@ full rate. The other macros are read once per descriptor, every other cycle.
      - Access rate
      - mW per pipe
    * - 256x128 (MAC)
-     - 4
+     - 6
      - 4
      - 1
-     - 16
+     - 24
    * - 256x34, 128x64, 256x32, 256x64
      - 6
      - 2
      - 0.5
      - 6
    * - total
-     - 10
+     - 12
      -
      -
-     - 22
+     - 30
 
-The macros take 22 mW per pipe, 88 mW on VDD (pipes 0 to 3), 88 mW on VDD_SW (pipes 4 to 7) and 176
-mW for the chip, or 220 mW at 1.25 times peak. The power analysis adds to each macro only what its
-Liberty does not already give, so that the total matches this estimate. Logic power comes from the
-activity of the workload run. These figures rest on the estimates above, not on characterized
-macros.
+The macros take 30 mW per pipe, 120 mW on VDD (pipes 0 to 3), 120 mW on VDD_SW (pipes 4 to 7) and
+240 mW for the chip. At 1.25 times peak that is 150 mW on each rail and 300 mW for the chip. The
+power analysis adds to each macro only what its Liberty does not already give, so that the total
+matches this estimate. The macros' views give about 2.99 mW each at the workload's clock whether
+read or not, so each MAC way gets +1.01 mW and each other macro -1.99 mW (run record "ovl_pipe:
+whole sign-off", SRAM power). Logic power comes from the activity of the workload run. These figures
+rest on the estimates above, not on characterized macros.
+
+No drop at the workload's activity has been computed yet. Estimates at an activity of 0.2 per cycle
+and the macro figures above read 1.17% on VDD, 1.33% on VDD_SW and 1.23% on VSS for the top grid,
+against its 2.0% (run record "ovl_top: power grid, bumps and early drop"), and 0.26% on VDD and
+0.27% on VSS inside a partition, against its 0.4% (run record "ovl_pipe: whole sign-off", Drop).
 
 Budgets
 -------
@@ -539,21 +602,35 @@ on one side to a register on the other then uses at most 2 x 0.448 + 0.025 = 0.9
 22 ps of the period for the 15 ps alignment between the registers. Hold on spine ports is budgeted
 with a minimum outside delay of 0 at both levels and checked flat at FF.
 
-Partitions are estimated at 25,000 cells and the top at 15,000. At the top, the port buffers alone
-are 8 x (257 + 65) = 2,576, one for each descriptor and result port bit. The clamps are 301 per
+Partitions were estimated at 25,000 cells and the top at 15,000. At the top, the port buffers alone
+are 8 x (257 + 65) = 2,576, one for each descriptor and result port bit. The clamps are 303 per
 switched pipe (result 65, ``bc_credit`` 1, learn 90, read-back 129, ``mbist_done`` 1, ``mbist_fail``
-10, ``pipe_ready`` 1, ``scan_out`` 4), so 4 x 301 = 1,204. Together they are a quarter of the
-estimate for the top, which the first synthesis checks.
+12, ``pipe_ready`` 1, ``scan_out`` 4), so 4 x 303 = 1,212.
 
-SLVT cells are at most 28% of the cells at each level, about 7,000 in a partition and 4,200 at the
-top at the estimates. Partitions use M1 to M6. The top routes signals on M1 to M7 and uses M8 and M9
-for power only.
+The partition's synthesis at 6 ways gives 15,136 cells (run record "ovl_pipe: six MAC ways"), and
+the routed partition holds 21,043 cells without fill, hold buffers and the clock tree included (run
+record "ovl_pipe: clock tree, routing and GDS"), both below the estimate. The top's synthesis gives
+about 27,400 to 27,955 standard cells over the recent revisions of the RTL (``make synth``, not yet
+in a run record), nearly twice the estimate. The clamps are in the RTL and are counted there, but
+the port buffers are not, since the flow adds them at placement, so the placed top is larger still.
+The excess lies in the top's registers, of which synthesis gives 7,327 (about 2,100 um2). The
+learning queues hold 1,464 of them, the registers at the read-back ports 1,048, the pending-insert
+table 769, the broadcast trunk 594, the command and restore logic 563, the insert engine and the
+merge of learn requests about 770, and the register block 1,487 (the copy of the local VTEP
+addresses, the counters and the table-access data). Most of them follow from the plan's own rules:
+every spine port is registered at the top, each pipe has a two-entry learning queue, and the top
+keeps the configuration that the restore sweep copies.
+
+SLVT cells are at most 28% of the cells at each level. After routing they are 2.50% in the partition
+(run record "ovl_pipe: clock tree, routing and GDS"). Partitions use M1 to M6. The top routes
+signals on M1 to M7 and uses M8 and M9 for power only.
 
 Verification
 ------------
 
 The reference model and the self-checking top-level testbench are written from this specification
-and the Novarupta-OVL interface by someone other than the author of the RTL. The testbench tests
+and the Novarupta-OVL interface, independently of the RTL, and check only what the ports and
+registers show. The testbench tests
 both levels, the partition where it stands as ``dut.u_pipe0``. Each result is compared with the
 reference model, and each run checks that no output is unknown after reset, that a result appears
 only for an accepted descriptor, in order, and 12 cycles after it. The runs are these.
@@ -567,11 +644,12 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
      - All pipes at one descriptor every two cycles with learning saturated. It prints
        ``FIGURE lookups_per_us`` (the lowest rate among the pipes, at least 530) and
        ``FIGURE latency_cycles`` (the longest latency, at most 20), and gives the activity for power.
-   * - learn_moves
-     - Moves and long displacement paths while lookups hit the same MACs, a move during an insert of
-       the same MAC, hash collisions that would revisit a slot, and a MAC seen from two VTEPs in turn
-       while other MACs must still be learned.
-   * - learn_flood
+   * - learning
+     - Moves and long displacement paths while lookups hit the same MACs, a path with no empty slot
+       within eight moves, a move during an insert of the same MAC, hash collisions that would
+       revisit a slot, a packet through the old VTEP while a move is pending, and a MAC seen from two
+       VTEPs in turn while other MACs must still be learned.
+   * - flood
      - A learning flood with the drop counters and status counters checked.
    * - ecmp
      - Groups with counts 1 to 256, empty groups and extreme flow hashes.
@@ -583,7 +661,8 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
    * - power
      - Power-down at full rate with learning active and full queues, power-up in mid-traffic with
        pending inserts, a regulator model with a slow fall of power good, and a loss of power good
-       while on followed by further inserts and a later power cycle.
+       while on followed by further inserts and a later power cycle, and ``core_rst_n`` alone with
+       pipes 4 to 7 on.
    * - service
      - Back-to-back descriptors and descriptors before the in-service message, with the drop
        counters checked.
@@ -591,8 +670,8 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
      - BIST on pipes out of service, table contents after it, and refused starts.
 
 The insert, broadcast and pending protocol and one pipe's lookup pipeline are model-checked before
-the insert engine's RTL is written. The models, their sizes and the cases they yield for the
-testbench are described in Protocol models.
+the insert engine's RTL is written. The models, their sizes, what they leave out and the cases they
+yield for the testbench are described in Protocol models.
 
 Besides the checks of the sign-off command at both levels, scripts of the project run a scan shift
 simulation through all chains at both levels, a short four-state simulation in which no control
@@ -600,3 +679,8 @@ output is unknown after reset, a four-state simulation of the final netlist with
 no unknown passes a clamp and pipes 0 to 3 match the reference model, and flat timing across the
 hierarchy at SS and FF. A check on the placed design holds it to the floorplan and scan targets of
 this document.
+
+The testbench runs passed on the RTL in both simulators when last run. Sign-off's own checks of the
+bench on the netlists, of coverage and of mutants have not passed yet, and the scan shift
+simulation, the off-state simulation and flat timing have not been run. The design is not signed
+off, and each miss is listed in ``signoff/pending``.
