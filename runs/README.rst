@@ -1,16 +1,20 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Setup figures are at the SS corner with
-scan flops, clock gates, OCV derates and uncertainty, on estimated wires and ideal clocks, with the
-SRAMs and the partition abstract timed by their own views (typical-only SRAMs with a 10% derate),
-so every timing figure here is an estimate. No run has reached the clock tree, so hold, overflow and
-DRC are not measured yet.
+Each row is one run of the flow that decided something. Setup figures are at the SS corner and
+hold figures at the FF corner, with scan flops, clock gates, OCV derates and uncertainty. Runs at
+placement are timed on estimated wires and ideal clocks, routed runs and sign-off runs on extracted
+parasitics with the clock tree. The SRAMs have typical views only (timed with a 10% derate) and the
+top times the partition by its views, so every timing figure here is an estimate. Overflow counts
+gcell edges without a free track, and DRC the router's markers or, for a sign-off run, the deck's.
 
-================================ ============ ========= ======== ====== ======== ===== ===============
-Run                              Stage        WNS (ns)  TNS (ns) Hold   Overflow DRC   Cell area (um2)
-================================ ============ ========= ======== ====== ======== ===== ===============
-`ovl_pipe checks <ovl_pipe_checks.rst>`_ placement    n/a       n/a      n/a    n/a      n/a   2,869
-`ovl_pipe place <ovl_pipe_place.rst>`_   placement    +0.106    0.000    n/a    n/a      n/a   2,550
-`ovl_top place <ovl_top_place.rst>`_     placement    +0.063    0.000    n/a    n/a      n/a   5,173
-================================ ============ ========= ======== ====== ======== ===== ===============
+============================================= ========= ======== ======== ========= ======== === ===============
+Run                                           Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cell area (um2)
+============================================= ========= ======== ======== ========= ======== === ===============
+`ovl_pipe checks <ovl_pipe_checks.rst>`_      placement n/a      n/a      n/a       n/a      n/a 2,869
+`ovl_pipe place <ovl_pipe_place.rst>`_        placement +0.106   0.000    n/a       n/a      n/a 2,550
+`ovl_top place <ovl_top_place.rst>`_          placement +0.063   0.000    n/a       n/a      n/a 5,173
+`ovl_pipe six MAC ways <mac_ways.rst>`_       placement +0.091   0.000    n/a       n/a      n/a 2,746
+`ovl_pipe route <ovl_pipe_route.rst>`_        routed    +0.038   0.000    +0.010    0        0   3,137
+`ovl_pipe sign-off 1 <ovl_pipe_signoff.rst>`_ sign-off  +0.044   0.000    +0.010    0        0   3,137
+============================================= ========= ======== ======== ========= ======== === ===============

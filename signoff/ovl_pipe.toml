@@ -40,6 +40,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location during layout"
 
+# The member offset takes only the flow hash's upper half (descriptor bits 231:216), and bits 255:232
+# are reserved, so the descriptor register reads neither the hash's lower half nor the reserved bits.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[200]", "desc_data[201]", "desc_data[202]", "desc_data[203]", "desc_data[204]",
+  "desc_data[205]", "desc_data[206]", "desc_data[207]", "desc_data[208]", "desc_data[209]",
+  "desc_data[210]", "desc_data[211]", "desc_data[212]", "desc_data[213]", "desc_data[214]",
+  "desc_data[215]", "desc_data[232]", "desc_data[233]", "desc_data[234]", "desc_data[235]",
+  "desc_data[236]", "desc_data[237]", "desc_data[238]", "desc_data[239]", "desc_data[240]",
+  "desc_data[241]", "desc_data[242]", "desc_data[243]", "desc_data[244]", "desc_data[245]",
+  "desc_data[246]", "desc_data[247]", "desc_data[248]", "desc_data[249]", "desc_data[250]",
+  "desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
+reason = "flow hash bits 15:0 are not used by the ECMP offset, and descriptor bits 255:232 are reserved"
+
 # port budgets of the partition, from the specification's Budgets section
 
 # descriptor, outer edge: the top keeps 0.07 ns of the 0.38 ns for its port buffer and wire
@@ -114,3 +128,15 @@ load_ff = 10
 name = "core_clk"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# SRAM power net of what Liberty gives. Each fakeram view gives 2.99 mW at the workload: 2.85 mW on
+# its clock pin (1.345 pJ an edge, two edges a cycle at 1.0604 GHz), 0.13 mW leakage and a few uW on
+# its inputs. A MAC way is read every cycle at full rate: 4 mW x 1 = 4.0 mW, so 4.0 - 2.99 = +1.01.
+# The other SRAMs are read every other cycle: 2 mW x 0.5 = 1.0 mW, so 1.0 - 2.99 = -1.99, which
+# takes back what the clock pin's energy gives beyond the estimate.
+[power]
+macro_mw.fakeram_256x128 = 1.01
+macro_mw.fakeram7_256x34 = -1.99
+macro_mw.fakeram7_128x64 = -1.99
+macro_mw.fakeram7_256x32 = -1.99
+macro_mw.fakeram_256x64 = -1.99

@@ -1,10 +1,15 @@
-include = "signoff/ovl_top.limits.toml"
+include = ["signoff/ovl_top.limits.toml", "signoff/ovl_top.bumps.toml"]
 design = "designs/ovl_top.json"
 
 [files]
 synth = "build/ovl_top/synth/ovl_top.v"
 def = "build/ovl_top/final/ovl_top.def"
 gds = "build/ovl_top/final/ovl_top.gds"
+
+# the bump sources are generated from the final layout's bump pins and committed
+[[rebuilt]]
+committed = "signoff/ovl_top.bumps.toml"
+built = "build/ovl_top/final/ovl_top.bumps.toml"
 
 [[mode]]
 name = "func"
@@ -62,6 +67,29 @@ reason = "outside reset pin, released through a two-flop synchronizer in the hcl
 scheme = "synchroniser"
 from = ["vdd_sw_good"]
 reason = "power good from the board's regulator"
+
+# AHB inputs that the slave does not decode: word accesses in a 4 KiB window, single transfers
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes only HADDR[11:0] and HTRANS[1], and takes every transfer as a single word access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.ack", "u_ahb_bridge.core_up", "u_ahb_slave.req", "u_regs.irq"]
+reason = "four-phase request and acknowledge, the core's ready flag and the interrupt, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_ahb_slave.req_flush"]
+to = ["u_ahb_bridge.access_addr", "u_ahb_bridge.access_write", "u_ahb_bridge.access_wdata", "u_ahb_bridge.access_valid", "u_ahb_bridge.ack", "u_ahb_bridge.state"]
+reason = "held by the slave from the request until the acknowledge is seen, and taken by the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.ack_rdata", "u_ahb_bridge.ack_error"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hresp", "u_ahb_slave.hreadyout", "u_ahb_slave.error_tail"]
+reason = "held by the core from the acknowledge until the request falls, and taken by the slave only behind the synchronized acknowledge"
 
 # port budgets beyond the specification's locked entries
 

@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]

@@ -61,15 +61,20 @@ set table_channels [expr {[llength $table_row] / 2}]
 # The core area is the netlist's cells and macros at the target utilization. Its height is the two macro
 # rows and the north band, or the square root of the area where that is taller; the width follows.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set stack_height [expr {[row_height $mac_ways] + [row_height $table_row]}]
+set stack_height [expr {[row_height $mac_ways] + $macro_row_gap + [row_height $table_row]}]
 set core_height [expr {max($stack_height + $north_band_min, sqrt($core_area))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set width_min [expr {max([row_width $mac_ways] + $mac_channels * $channel_min, [row_width $table_row] + $table_channels * $channel_min)}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.0f um2), %.0f um wide at least" \
   $cell_area $macro_area $core_width $core_height $core_area $width_min]
+
+# With few MAC ways the table row's channels set the width, and the core then stands below the
+# target utilization, since the height is already the macro rows and the north band.
 if {$core_width < $width_min} {
-  error "a core of [format %.1f $core_width] um leaves compare channels under $channel_min um"
+  set core_width [expr {(ceil($width_min / $site_width) + max($mac_channels, $table_channels)) * $site_width}]
+  puts [format "outline: widened to %.1f um for the channels, utilization %.1f %%" $core_width \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
 
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -114,7 +119,8 @@ proc place_row {insts y channels} {
   }
 }
 place_row $mac_ways $core_margin $mac_channels
-place_row $table_row [expr {$core_margin + [row_height $mac_ways]}] $table_channels
+# the table row stands a little above the MAC row, since pins at its lower corners would touch the ways
+place_row $table_row [expr {$core_margin + [row_height $mac_ways] + $macro_row_gap}] $table_channels
 
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -127,7 +133,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The rails reach M5 only where a strap crosses them, so the strap pitch sets the drop: at 5.4 um
+# the partition's drop was twice its 0.4% share, at 1.8 um it is under three quarters of it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -56,18 +56,49 @@ foreach layer_name $keep_out_layers {
   odb::dbObstruction_create $block $layer {*}[lmap value $keep_out { expr {round($value * $dbu)} }]
 }
 
+# Rows stay only in the strips and the spine. The channels between partitions carry no cells, so
+# every cell of the top is on VDD and the south row is left to the switched rail.
+proc cut_rows_in {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set count [expr {($x0 - $left) / $step}]
+    if {$count > 0} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $count $step
+    }
+    set start [expr {$left + (($x1 - $left + $step - 1) / $step) * $step}]
+    set count [expr {($right - $start) / $step}]
+    if {$count > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $count $step
+    }
+  }
+}
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [list [lindex $pipes 0] [lindex $pipes 4]] {
+  set box [$inst getBBox]
+  cut_rows_in [$core xMin] [expr {[$box yMin] - $halo}] [$core xMax] [expr {[$box yMax] + $halo}]
+}
+# rows next to the keep-out go too, since their rails would run into its obstructions
+lassign $keep_out x0 y0 x1 y1
+set margin $keep_out_clearance
+cut_rows_in {*}[lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+  expr {round($value * $dbu)}
+}]
+
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# tapcell passes over placement blockages, so the taps it put into the keep-out go again
-lassign [lmap value $keep_out { expr {round($value * $dbu)} }] keep_x0 keep_y0 keep_x1 keep_y1
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1} {
-    odb::dbInst_destroy $inst
-  }
-}
+source $::env(FLOW_BLOCK)/power.tcl
 
 # pin sides, each pipe's descriptor and result pins over its own partition
 set edges {}

@@ -17,6 +17,37 @@ set tap_distance 25
 set keep_out_size 30.0
 set keep_out_layers {M1 M2 M3 M4 M5 M6}
 
+# power grid: rails on M1 and M2, straps on M5 and M6 over the cells, M7 over everything, M8 and
+# M9 for power only; bumps on a 50 um grid with 16 um pads
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m5_offset 2.0
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 1.0
+set m7_width 0.544
+set m7_spacing 2.0
+set m7_pitch 10.8
+set m7_offset 1.0
+set m8_width 1.6
+set m8_spacing 1.2
+set m8_pitch 6.25
+set m8_margin 0.6
+set m9_width 1.6
+set m9_spacing 1.2
+set m9_pitch 6.25
+set rail_overhang 0.1
+set rail_gap 1.2
+set keep_out_clearance 0.5
+set bump_pitch 50.0
+set pad_size 16.0
+set bump_point_pitch 4.0
+# Cuts at the default pitch break the spacing rules of V6 and V8.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
 # pins: each pipe's descriptor and result over its partition, all else on the west edge
 set pin_sides {{^(desc|res)_p[0-3]_} north {^(desc|res)_p[4-7]_} south {.} west}
 set pin_layer_vertical M5
@@ -33,3 +64,26 @@ set setup_margin 0
 # checks
 set macro_orientations {ovl_pipe {R0 MX}}
 set chains_through_partitions 1
+
+# early drop of the top grid: typical supply, the top's share of the drop budget
+set supply_volts 0.7
+set ir_limit_pct 2.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# clock tree: RVT and LVT buffers; the partitions' own trees are allowed for by their views
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 20
+set clock_max_slew 40
+set alignment_limit 15
+set trim_sample 12
+
+# repair behind the tree: SS for setup, FF for hold
+set hold_margin 10
+set hold_buffer_percent 30
+
+# routing: the plan's limit on signals past the keep-out
+set route_adjustment 0.2
+set keep_out_signals_max 600
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,198 @@
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/open_corners.tcl
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+source $::env(FLOW_BLOCK)/alignment.tcl
+
+# The cells that clock a partition and nothing else, from its clock pin back up the tree.
+proc own_clock_cells {pipe} {
+  set block [ord::get_db_block]
+  set cells {}
+  set net [[[$block findInst $pipe] findITerm core_clk] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} break
+    lappend cells $driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# the same cell in each threshold flavour, which shares its footprint and pins
+proc flavours {inst} {
+  if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} [[$inst getMaster] getName] -> stem]} {
+    return [list [$inst getMaster]]
+  }
+  set found {}
+  foreach vt {R L SL} {
+    set master [[ord::get_db] findMaster ${stem}_$vt]
+    if {$master ne "NULL"} {
+      lappend found $master
+    }
+  }
+  return $found
+}
+
+proc worst_offset {pipe low high} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set clock_pin [get_pins $pipe/core_clk]
+    set inside [expr {[rising_arrival $clock_pin $corner] + \
+      [view_insertion [dict get $::views $corner] [get_property $clock_pin slew_max_rise]]}]
+    set worst [expr {max($worst, abs([dict get $low $corner] - $inside), abs([dict get $high $corner] - $inside))}]
+  }
+  return $worst
+}
+
+# The buffers of the top's tree take the flavour that brings the mean arrival at their registers
+# closest to that of all the top's registers at both corners, from the root down. The router's
+# wires add skew that the tree could not foresee, and this takes back part of it.
+set register_pins [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  expr {[get_property [$pin instance] is_macro] ? [continue] : $pin}
+}]
+set targets {}
+foreach corner {slow fast} {
+  set times [lmap pin $register_pins { rising_arrival $pin $corner }]
+  dict set targets $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# every buffer above each register, with a sample of its registers and its depth in the tree
+set block [ord::get_db_block]
+set samples {}
+set depths {}
+foreach pin $register_pins {
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  set depth 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set name [$driver getName]
+    if {![dict exists $samples $name] || [llength [dict get $samples $name]] < $trim_sample} {
+      dict lappend samples $name $pin
+    }
+    dict set depths $name [incr depth]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc subtree_error {pins} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set times [lmap pin $pins { rising_arrival $pin $corner }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst [expr {max($worst, abs($mean - [dict get $::targets $corner]))}]
+  }
+  return $worst
+}
+
+# a swap stays only if setup at the slow corner and hold at the fast one get no worse than met
+set setup_floor [expr {min(0.0, [worst_slack -max -corner slow])}]
+set hold_floor [expr {min(0.0, [worst_slack -min -corner fast])}]
+proc timing_holds {} {
+  expr {[worst_slack -max -corner slow] >= $::setup_floor && [worst_slack -min -corner fast] >= $::hold_floor}
+}
+
+set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $depths] { list $name [dict get $depths $name] }]]
+set swapped 0
+set out [open $::env(STAGE_OUT).trim.rpt w]
+foreach entry $order {
+  set inst [$block findInst [lindex $entry 0]]
+  set sample [dict get $samples [lindex $entry 0]]
+  set original [$inst getMaster]
+  set best $original
+  set best_error [subtree_error $sample]
+  foreach master [flavours $inst] {
+    if {$master eq $original} continue
+    $inst swapMaster $master
+    set error [subtree_error $sample]
+    if {$error < $best_error - 1.0} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster $best
+  if {$best ne $original && ![timing_holds]} {
+    $inst swapMaster $original
+    set best $original
+  }
+  if {$best ne $original} {
+    incr swapped
+  }
+}
+puts $out "tree buffers: $swapped of [llength $order] take another flavour"
+
+# Each partition's own clock cells take the flavours that bring its registers closest to the top's
+# registers at its spine ports at both corners. A flavour changes neither place nor wiring, so
+# the routed database stays as it is.
+foreach pipe $pipes {
+  set registers [spine_registers $pipe]
+  set low {}
+  set high {}
+  foreach corner {slow fast} {
+    set times [lmap pin $registers { rising_arrival $pin $corner }]
+    dict set low $corner [tcl::mathfunc::min {*}$times]
+    dict set high $corner [tcl::mathfunc::max {*}$times]
+  }
+  set cells [own_clock_cells $pipe]
+  set choices {{}}
+  foreach inst $cells {
+    set grown {}
+    foreach choice $choices {
+      foreach master [flavours $inst] {
+        lappend grown [concat $choice [list $master]]
+      }
+    }
+    set choices $grown
+  }
+  set before [worst_offset $pipe $low $high]
+  set original [lmap inst $cells { $inst getMaster }]
+  set best $original
+  set best_worst $before
+  foreach choice $choices {
+    foreach inst $cells master $choice {
+      $inst swapMaster $master
+    }
+    set worst [worst_offset $pipe $low $high]
+    if {$worst < $best_worst - 0.1} {
+      set best $choice
+      set best_worst $worst
+    }
+  }
+  foreach inst $cells master $best {
+    $inst swapMaster $master
+  }
+  if {![timing_holds]} {
+    foreach inst $cells master $original {
+      $inst swapMaster $master
+    }
+    set best_worst $before
+  }
+  set changes [lmap inst $cells master $original {
+    expr {[$master getName] eq [[$inst getMaster] getName] ? [continue] : "[$inst getName] [$master getName] -> [[$inst getMaster] getName]"}
+  }]
+  set line [format "%s: %d own clock cells, worst offset %.1f ps before, %.1f ps after%s" $pipe [llength $cells] \
+    $before $best_worst [expr {[llength $changes] ? ": [join $changes {, }]" : ""}]]
+  puts $out $line
+  puts "trim: $line"
+}
+close $out
+
+source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/corner_report.tcl
+source $::env(FLOW_COMMON)/save.tcl
