@@ -386,5 +386,8 @@ include mk/ci.mk
 # testbench runs
 include tools/sim.mk
 
+# the project's own checks of the final netlists
+include mk/checks.mk
+
 # protocol models, outside continuous integration
 include model/model.mk

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ALIGNMENT_LIMIT_PS = 15.0
+
+
+def read_log(path):
+    log = Path(path)
+    if not log.is_file():
+        raise ValueError(f"no log {path}")
+    lines = log.read_text(errors="replace").splitlines()
+    for line in lines:
+        if line.startswith("exit "):
+            code = int(line.split()[1])
+            if code == 124:
+                raise ValueError(f"timed out ({path})")
+    return lines
+
+
+def figures_of(lines):
+    found = {}
+    for line in lines:
+        match = re.match(r"^FIGURE (\S+) (\S+)$", line)
+        if match:
+            found[match.group(1)] = match.group(2)
+    return found
+
+
+def own_lines(lines):
+    return [line for line in lines if line and not line.startswith("exit ")]
+
+
+def judge_scan(args):
+    rows, failures = [], []
+    for entry in args.log:
+        level, path = entry.split("=", 1)
+        lines = read_log(path)
+        figures = figures_of(lines)
+        chains = sorted(key for key in figures if re.match(r"scan_chain_\d+_length", key))
+        if not chains or "scan_flops" not in figures:
+            raise ValueError(f"{level}: no chain figures in {path}")
+        for key in chains:
+            rows.append((level, key, figures[key]))
+        rows.append((level, "scan_flops", figures["scan_flops"]))
+        verdict = [line for line in own_lines(lines) if line.startswith("SCAN ")]
+        if verdict != ["SCAN PASS"]:
+            failures.append(f"{level}: " + "; ".join(line for line in own_lines(lines) if line.startswith("chain"))[:300]
+                            or f"{level}: no SCAN PASS")
+    summary = ", ".join(f"{level} {'/'.join(value for lv, key, value in rows if lv == level and key != 'scan_flops')}"
+                        for level in dict.fromkeys(level for level, _, _ in rows))
+    return rows, failures, f"chain lengths {summary}"
+
+
+def judge_bench(args):
+    rows, failures = [], []
+    lines = read_log(args.log[0].split("=", 1)[-1])
+    own = own_lines(lines)
+    figures = figures_of(lines)
+    for key in ("monitor_samples", "monitor_unknowns", "monitor_rail_off_spans", "monitor_clamp_reset_errors",
+                "monitor_unknown_state_spans"):
+        if key not in figures:
+            raise ValueError(f"no figure {key}")
+        rows.append(("ovl_top", key, figures[key]))
+    checked = [re.search(r"(\d+) results checked", line) for line in own]
+    results = max([int(match.group(1)) for match in checked if match] or [0])
+    rows.append(("ovl_top", "bench_results_checked", str(results)))
+    if "BENCH PASS" not in own:
+        errors = [line for line in own if line.startswith("ERROR")]
+        failures.append("testbench: " + (errors[0] if errors else "no BENCH PASS"))
+    monitor = [line for line in own if line.startswith("MONITOR ")]
+    if monitor != ["MONITOR PASS"]:
+        unknown = [line for line in own if line.startswith("UNKNOWN")]
+        failures.append((monitor[-1] if monitor else "no monitor verdict") + (f" (first: {unknown[0]})" if unknown else ""))
+    if args.min_results and results < args.min_results:
+        failures.append(f"only {results} results checked")
+    return rows, failures, f"{figures['monitor_samples']} samples, {figures['monitor_unknowns']} unknown, {results} results checked"
+
+
+def judge_flat(args):
+    rows, failures = [], []
+    for entry in args.log:
+        session, path = entry.split("=", 1)
+        figures_file = Path(path).with_suffix(".figures")
+        read_log(path)
+        if not figures_file.is_file():
+            raise ValueError(f"{session}: no figures ({figures_file})")
+        figures = dict(line.split() for line in figures_file.read_text().splitlines() if line.strip())
+        for key, value in figures.items():
+            rows.append((session, key, value))
+        for kind in ("setup", "hold"):
+            key = f"{kind}_wns_ps"
+            if key not in figures:
+                raise ValueError(f"{session}: no {key}")
+            if float(figures[key]) < 0:
+                failures.append(f"{session} {kind} WNS {figures[key]} ps")
+        if session.endswith("func"):
+            if "spine_alignment_ps" not in figures:
+                raise ValueError(f"{session}: no spine alignment")
+            if float(figures["spine_alignment_ps"]) > ALIGNMENT_LIMIT_PS:
+                failures.append(f"{session} spine alignment {figures['spine_alignment_ps']} ps")
+    worst = {kind: min(float(v) for s, k, v in rows if k == f"{kind}_wns_ps") for kind in ("setup", "hold")}
+    return rows, failures, f"worst setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["scan", "bench", "flat"])
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--log", action="append", required=True, help="LABEL=LOG")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--min-results", type=int, default=0)
+    args = parser.parse_args()
+    try:
+        rows, failures, summary = {"scan": judge_scan, "bench": judge_bench, "flat": judge_flat}[args.kind](args)
+    except (ValueError, OSError) as error:
+        print(f"FAIL {args.name}: {error}")
+        return 1
+    with open(args.out, "w") as out:
+        out.write("level\tfigure\tvalue\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
+    if failures:
+        print(f"FAIL {args.name}: " + "; ".join(failures))
+        return 1
+    print(f"PASS {args.name}: {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,146 @@
+# These checks read whatever the flow last wrote and never start the flow, so none of them lists a
+# build output as a prerequisite.
+include tools/checks.mk
+
+# sub-makes read the same makefiles as this one
+CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECKS := $(BUILD)/checks
+CHECK_SIM_SECONDS ?= 1800
+CHECK_TIMING_SECONDS ?= 900
+CHECK_PIPE_NETLIST ?= $(BUILD)/ovl_pipe/final/ovl_pipe.v
+CHECK_TOP_NETLIST ?= $(BUILD)/ovl_top/final/ovl_top.v
+CHECK_PIPE_SPEF ?= $(BUILD)/ovl_pipe/final/ovl_pipe.spef
+CHECK_TOP_SPEF ?= $(BUILD)/ovl_top/final/ovl_top.spef
+CHECK_PIPE_DEF ?= $(BUILD)/ovl_pipe/final/ovl_pipe.def
+CHECK_TOP_DEF ?= $(BUILD)/ovl_top/final/ovl_top.def
+# Pins are placed in the floorplan and never move, so the floorplan check reads each level where it
+# was placed: on the final top it would also count the M9 bump pins, which it takes for signal pins.
+CHECK_PIPE_PLACED ?= $(BUILD)/ovl_pipe/4_place.odb
+CHECK_TOP_PLACED ?= $(BUILD)/ovl_top/4_place.odb
+CHECK_REPORTS ?= $(BUILD)/signoff/*/report.json
+CHECK_FUNCTION_TEST ?= resets
+CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
+
+# $(call need,CHECK,FILES): a missing input fails the check by name
+need = for file in $(2); do test -s $$file || { echo "FAIL $(1): missing $$file"; exit 1; }; done
+
+.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-targets checks-selftest \
+  checks-bench-inputs
+
+$(CHECK_CELLS): checks/cell_models.py
+	@mkdir -p $(@D)
+	@python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ > $(@D)/models.log 2>&1 \
+	  || { echo "FAIL cell models: $$(tail -1 $(@D)/models.log)"; exit 1; }
+
+# scan shift through every chain of the partition and of the top with its partitions
+checks-scan: $(CHECK_CELLS)
+	@$(call need,scan,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST))
+	@mkdir -p $(CHECKS)/scan
+	@printf '%s\n' $(CHECK_CELLS) -f models/models.f $(CHECK_PIPE_NETLIST) checks/scan_tb.sv > $(CHECKS)/scan/ovl_pipe.f
+	@printf '%s\n' $(CHECK_CELLS) -f models/models.f $(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST) \
+	  +define+SCAN_TOP checks/scan_tb.sv > $(CHECKS)/scan/ovl_top.f
+	@pipe=$$(grep -c '^ *SDFH' $(CHECK_PIPE_NETLIST)); top=$$(grep -c '^ *SDFH' $(CHECK_TOP_NETLIST)); \
+	  copies=$$(grep -c '^ *ovl_pipe ' $(CHECK_TOP_NETLIST)); \
+	  $(call netlist_sim,$(CHECKS)/scan/ovl_pipe.f,scan_tb,+flops=$$pipe,$(CHECKS)/scan/ovl_pipe.log); \
+	  $(call netlist_sim,$(CHECKS)/scan/ovl_top.f,scan_tb,+flops=$$((top + copies * pipe)),$(CHECKS)/scan/ovl_top.log)
+	@python3 checks/judge.py scan --name scan --log ovl_pipe=$(CHECKS)/scan/ovl_pipe.log \
+	  --log ovl_top=$(CHECKS)/scan/ovl_top.log --out $(CHECKS)/scan.tsv
+
+# the testbench on the final netlists of both levels, with the monitor beside it
+checks-bench-inputs: $(CHECK_CELLS)
+	@$(call need,netlist bench,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST))
+	@python3 checks/netlist_bench.py $(CHECK_TOP_NETLIST) $(CHECK_PIPE_NETLIST) rtl/ovl_top.sv checks/netlist_top_body.sv $(CHECKS)/bench \
+	  > $(CHECKS)/bench.log 2>&1 || { echo "FAIL netlist bench: $$(tail -1 $(CHECKS)/bench.log)"; exit 1; }
+	@printf '%s\n' rtl/ovl_pkg.sv rtl/ovl_hash_pkg.sv $(CHECK_CELLS) -f models/models.f $(CHECK_PIPE_NETLIST) \
+	  $(CHECKS)/bench/ovl_top_netlist.v $(CHECKS)/bench/ovl_top_wrapper.sv tb/ovl_ref_pkg.sv tb/ovl_tb_if.sv \
+	  tb/ovl_bench_pkg.sv tb/ovl_tb.sv +incdir+$(CHECKS)/bench checks/netlist_monitor.sv > $(CHECKS)/bench/netlist.f
+
+checks-function: checks-bench-inputs
+	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,+test=$(CHECK_FUNCTION_TEST) +seed=1 +period_ns=0.943,$(CHECKS)/function.log)
+	@python3 checks/judge.py bench --name function --log $(CHECKS)/function.log --out $(CHECKS)/function.tsv
+
+checks-offstate: checks-bench-inputs
+	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,+test=power +rail_off $(CHECK_RAIL) +seed=1 +period_ns=0.943,$(CHECKS)/offstate.log)
+	@python3 checks/judge.py bench --name offstate --min-results 1000 --log $(CHECKS)/offstate.log --out $(CHECKS)/offstate.tsv
+
+# flat timing of the top with its eight partitions, one session for each corner and mode
+checks-flat:
+	@$(call need,flat,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PIPE_SPEF) $(CHECK_TOP_SPEF) \
+	  constraints/ovl_top.func.sdc constraints/ovl_top.shift.sdc)
+	@mkdir -p $(CHECKS)/flat
+	@for corner in SS FF; do \
+	  for mode in func shift; do \
+	    libs="$$(test $$corner = SS && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)') $(MACRO_LIBS)"; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=constraints/ovl_top.$$mode.sdc \
+	    FLAT_OUT=$(CHECKS)/flat/$${corner}_$$mode PIPE_NETLIST=$(CHECK_PIPE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	    PIPE_SPEF=$(CHECK_PIPE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) \
+	    $(call timing_session,checks/flat_timing.tcl,$(CHECKS)/flat/$${corner}_$$mode.log); \
+	  done; \
+	done
+	@python3 checks/judge.py flat --name flat --out $(CHECKS)/flat.tsv \
+	  $(foreach session,SS_func SS_shift FF_func FF_shift,--log $(session)=$(CHECKS)/flat/$(session).log)
+
+# Pin sides and layers, utilization, channels, threshold flavours, keep-out and the IR drop of each
+# rail on the final layouts; macro orientation, the keep-out's blockages and the chains' clocks by
+# the floorplan check.
+checks-targets:
+	@mkdir -p $(CHECKS)/targets
+	@failed=0; \
+	python3 checks/targets.py --design ovl_pipe --setup flow/ovl_pipe/setup.tcl --def $(CHECK_PIPE_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reports '$(CHECK_REPORTS)' --out $(CHECKS)/targets/ovl_pipe.tsv || failed=1; \
+	python3 checks/targets.py --design ovl_top --setup flow/ovl_top/setup.tcl --def $(CHECK_TOP_DEF) --lef $(CELL_LEFS) $(BLOCK_LEFS_ovl_top) \
+	  --reports '$(CHECK_REPORTS)' --out $(CHECKS)/targets/ovl_top.tsv || failed=1; \
+	for level in ovl_pipe ovl_top; do \
+	  stage=$$(test $$level = ovl_top && echo $(CHECK_TOP_PLACED) || echo $(CHECK_PIPE_PLACED)); \
+	  if test -s $$stage; then \
+	    FLOW_BLOCK=flow/$$level STAGE_IN=$$stage BLOCK_LEFS="$$(test $$level = ovl_top && echo '$(BLOCK_LEFS_ovl_top)')" \
+	    BLOCK_LIBS="$$(test $$level = ovl_top && echo '$(BLOCK_LIBS_ovl_top)')" \
+	    $(call timing_session,scripts/check_floorplan.tcl,$(CHECKS)/targets/floorplan_$$level.log); \
+	  fi; \
+	  if grep -q '^floorplan check: clean' $(CHECKS)/targets/floorplan_$$level.log 2>/dev/null; then \
+	    printf '%s\tfloorplan_check\tclean\tclean\tpass\n' $$level >> $(CHECKS)/targets/$$level.tsv; \
+	    echo "$$level: floorplan check clean"; \
+	  else \
+	    printf '%s\tfloorplan_check\tfailed\tclean\tFAIL\n' $$level >> $(CHECKS)/targets/$$level.tsv; \
+	    echo "$$level: floorplan check failed or did not run on $$stage"; failed=1; \
+	  fi; \
+	done; \
+	cat $(CHECKS)/targets/ovl_pipe.tsv > $(CHECKS)/targets.tsv 2>/dev/null; \
+	tail -n +2 $(CHECKS)/targets/ovl_top.tsv >> $(CHECKS)/targets.tsv 2>/dev/null; \
+	if test $$failed = 0; then echo "PASS targets"; else echo "FAIL targets: see $(CHECKS)/targets.tsv"; exit 1; fi
+
+# every check, each run to the end; the make fails if any failed
+checks:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; failed=""; \
+	for check in scan function offstate flat targets; do \
+	  $(CHECKS_MAKE) checks-$$check | tee $(CHECKS)/$$check.out || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
+
+# Each check once on a deliberately bad input: it must fail, and for the expected reason.
+SELFTEST := $(CHECKS)/selftest
+
+# $(call expect_fail,NAME,TARGET AND VARIABLES,EXPECTED TEXT)
+define expect_fail
+	@mkdir -p $(SELFTEST)
+	@if $(CHECKS_MAKE) $(2) CHECKS=$(SELFTEST)/$(1) > $(SELFTEST)/$(1).out 2>&1; then \
+	  echo "FAIL selftest $(1): the check passed on a bad input"; exit 1; \
+	elif grep -q -e '$(3)' $(SELFTEST)/$(1).out; then \
+	  echo "PASS selftest $(1): $$(grep '^FAIL' $(SELFTEST)/$(1).out | head -1 | cut -c1-200)"; \
+	else \
+	  echo "FAIL selftest $(1): it failed without '$(3)', see $(SELFTEST)/$(1).out"; exit 1; \
+	fi
+endef
+
+checks-selftest:
+	@$(call need,selftest,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST))
+	@mkdir -p $(SELFTEST)
+	@sed -f tests/cases/scan_open_chain.sed $(CHECK_PIPE_NETLIST) > $(SELFTEST)/ovl_pipe_open_chain.v
+	@sed -f tests/cases/function_unknown_ready.sed $(CHECK_TOP_NETLIST) > $(SELFTEST)/ovl_top_unknown_ready.v
+	$(call expect_fail,scan,checks-scan CHECK_PIPE_NETLIST=$(SELFTEST)/ovl_pipe_open_chain.v,FAIL scan: ovl_pipe)
+	$(call expect_fail,function,checks-function CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_unknown_ready.v,ahb_hreadyout)
+	$(call expect_fail,offstate,checks-offstate CHECK_RAIL=+rail_off_early,unknown control outputs)
+	$(call expect_fail,flat,checks-flat CHECK_TOP_SPEF=$(SELFTEST)/absent.spef,FAIL flat: missing)
+	$(call expect_fail,targets,checks-targets CHECK_TOP_DEF=tests/cases/targets_keep_out.def,keep_out_signal_shapes_M1_M6  1 )
