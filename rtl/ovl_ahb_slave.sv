@@ -222,9 +222,22 @@ module ovl_ahb_slave (
     end
   end
 
-  error_two_cycles: assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1)
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  error_two_cycles: assert property (@(posedge hclk) disable iff (!reset_seen || hrst_n !== 1'b1)
     ($past(hrst_n) === 1'b1 && $past(hresp && !hreadyout)) -> (hresp && hreadyout));
-  payload_stable: assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1)
+  payload_stable: assert property (@(posedge hclk) disable iff (!reset_seen || hrst_n !== 1'b1)
     ($past(hrst_n) === 1'b1 && $past(req) && req) -> (req_flush === $past(req_flush) && req_addr === $past(req_addr)
       && req_write === $past(req_write) && req_wdata === $past(req_wdata)));
 

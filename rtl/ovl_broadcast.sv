@@ -107,6 +107,19 @@ module ovl_broadcast
     end
   end
 
-  sent_in_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (sent & ~mask) == '0);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sent_in_mask: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (sent & ~mask) == '0);
 
 endmodule

@@ -83,15 +83,28 @@ module ovl_credit_counters
 
   assign final_retired = (drained | ~mask) == '1;
 
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : checks
     logic [2:0] level;
 
     // a plain signal, because the elaboration for synthesis reads no array in an assertion
     assign level = count[pipe];
 
-    credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) level <= CREDITS);
-    send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sent[pipe] -> available[pipe]);
-    no_spare_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (credit[pipe] && !pipe_in_reset[pipe]) -> (level < CREDITS || sent[pipe]));
+    credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) level <= CREDITS);
+    send_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) sent[pipe] -> available[pipe]);
+    no_spare_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (credit[pipe] && !pipe_in_reset[pipe]) -> (level < CREDITS || sent[pipe]));
   end
 
 endmodule

@@ -129,6 +129,19 @@ module ovl_ecmp_select
     next_hop <= member_read_data[NH_W-1:0];
   end
 
-  offset_below_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (offset_load && count != '0) -> offset < count);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  offset_below_count: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (offset_load && count != '0) -> offset < count);
 
 endmodule

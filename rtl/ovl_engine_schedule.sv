@@ -35,6 +35,19 @@ module ovl_engine_schedule (
     end
   end
 
-  single_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones({command_owner, sweep_owner, insert_owner}) <= 1);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_owner: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones({command_owner, sweep_owner, insert_owner}) <= 1);
 
 endmodule

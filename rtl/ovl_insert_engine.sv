@@ -383,7 +383,20 @@ module ovl_insert_engine
     end
   end
 
-  one_draining: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == FINAL_WRITE && message_taken && draining));
-  path_slot_new: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state == SELECT && candidate != '0) -> candidate[first_candidate]);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_draining: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(state == FINAL_WRITE && message_taken && draining));
+  path_slot_new: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (state == SELECT && candidate != '0) -> candidate[first_candidate]);
 
 endmodule

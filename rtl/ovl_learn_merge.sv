@@ -127,6 +127,19 @@ module ovl_learn_merge
     end
   end
 
-  grant_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(grant) <= 1);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_once: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones(grant) <= 1);
 
 endmodule

@@ -50,6 +50,19 @@ module ovl_learn_queue
   assign head_valid = count != 2'd0;
   assign head_data = entry[read_pointer];
 
-  pop_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop -> head_valid);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_needs_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pop -> head_valid);
 
 endmodule

@@ -251,7 +251,20 @@ module ovl_mac_lookup
     end
   end
 
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a stolen slot is only ever a source slot
-  steal_source_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_steal -> (source_due && !destination_read));
+  steal_source_slot: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) port_steal -> (source_due && !destination_read));
 
 endmodule

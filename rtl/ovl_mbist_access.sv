@@ -97,7 +97,20 @@ module ovl_mbist_access
     end
   end
 
-  refused_no_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  refused_no_start: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ($past(rst_n) === 1'b1 && $past(request && refused)) -> mbist_start == '0);
 
 endmodule

@@ -253,8 +253,21 @@ module ovl_pending_table
   assign entry_valid = valid;
   assign full = valid == '1;
 
-  waiting_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (waiting & ~valid) == '0);
-  take_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take -> head_valid);
-  one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(do_allocate && retire));
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  waiting_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (waiting & ~valid) == '0);
+  take_needs_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) take -> head_valid);
+  one_push: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(do_allocate && retire));
 
 endmodule

@@ -183,10 +183,23 @@ module ovl_power_seq
   assign spine_clamp_n = ~clamp[2*SWITCHED-1:SWITCHED] | {SWITCHED{test_mode}};
   assign vdd_sw_req = request_on | test_mode;
 
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // clamps open only on a requested rail with clocks running and resets released
-  clamp_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clamp_release: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     clamp != '1 -> clock_enable && (switched_rst_n == '1) && request_on);
-  clock_on_rail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clock_on_rail: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     clock_enable -> request_on);
 
 endmodule

@@ -138,8 +138,21 @@ module ovl_readback
   assign row_valid = count != 3'd0;
   assign row_data = buffer[read_pointer];
 
-  read_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ({1'b0, outstanding} + {1'b0, count}) <= 4'(DEPTH));
-  one_pipe_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_sent && outstanding != 3'd0) -> read_pipe == current_pipe);
-  pop_needs_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_pop -> row_valid);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) ({1'b0, outstanding} + {1'b0, count}) <= 4'(DEPTH));
+  one_pipe_read: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (read_sent && outstanding != 3'd0) -> read_pipe == current_pipe);
+  pop_needs_row: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) row_pop -> row_valid);
 
 endmodule

@@ -391,7 +391,20 @@ module ovl_regs
   assign counter_index = (access_addr[9:3] == A_LRN_DROP[9:3]) ? {1'b0, access_addr[2:0]}
                        : 4'(access_addr - A_INSERTS + 10'(PIPES));
 
-  command_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  command_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ($past(rst_n) === 1'b1 && $past(cmd_valid && !cmd_ready)) -> (cmd_valid && cmd_op === $past(cmd_op)
       && cmd_index === $past(cmd_index) && cmd_data === $past(cmd_data)));
 

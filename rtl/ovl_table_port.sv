@@ -270,7 +270,20 @@ module ovl_table_port
     end
   end
 
-  queue_not_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) message_valid -> count != FULL);
-  retire_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retire -> count != '0);
+  // checks start once reset has been seen, because registers may start at any value
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_not_full: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) message_valid -> count != FULL);
+  retire_from_queue: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) retire -> count != '0);
 
 endmodule
