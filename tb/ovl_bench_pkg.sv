@@ -219,6 +219,15 @@ package ovl_bench_pkg;
     int background_gaps [PIPES];
     bit core_checks_on;
     bit ahb_checks_on;
+    bit [PIPES-1:0] unjudged;
+
+    // reads made while traffic runs
+    bit probing;
+    int probe_count;
+    int probe_pipe;
+    int probe_row [PIPES];
+    int probe_status [PIPES];
+    int counter_checks [PIPES];
 
     // messages and failures
 
@@ -243,6 +252,8 @@ package ovl_bench_pkg;
       finished = 1;
       $display("test %s ended at cycle %0d, %0d results checked, %0d of them with more than one acceptable answer",
                test_name, vif.cycle, checked_results, tolerant_results);
+      if (probe_count != 0)
+        $display("%0d reads and rewrites made while traffic ran", probe_count);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -281,7 +292,7 @@ package ovl_bench_pkg;
       else if (req_low_since == NEVER)
         req_low_since = vif.cycle;
       for (int p = SWITCHED_FIRST; p < PIPES; p++)
-        if (expect_clamped || (req_low_since != NEVER && vif.cycle > req_low_since + 2))
+        if (!unjudged[p] && (expect_clamped || (req_low_since != NEVER && vif.cycle > req_low_since + 2)))
           if (res_valid_sample[p] !== 1'b0 || res_data_sample[p] !== 64'd0)
             fail($sformatf("pipe %0d output not clamped to 0 (valid %b data %h)", p, res_valid_sample[p], res_data_sample[p]));
     endfunction
@@ -356,6 +367,8 @@ package ovl_bench_pkg;
     function void monitor_results();
       longint result_cycle = vif.cycle + 1;
       for (int p = 0; p < PIPES; p++) begin
+        if (unjudged[p])
+          continue;
         if ($isunknown(res_valid_sample[p])) begin
           fail($sformatf("res_p%0d_valid unknown", p));
           continue;
@@ -783,26 +796,137 @@ package ovl_bench_pkg;
       value = row[31:0];
     endtask
 
-    // status counters of a quiet pipe against what the bench saw
+    // status counters of a quiet pipe against what the bench saw; at the first check, for each of
+    // counters 1 to 3 that is above 0, the index with bit 5 added must read 0 (the probes during traffic
+    // try the other bits and the other counters, which traffic keeps above 0)
     task check_pipe_counters(int pipe);
       bit [31:0] value;
-      read_counter(pipe, STAT_ACCEPTED, value);
+      bit [31:0] values [STATS];
+      check_counter_values(pipe, values);
+      if (counter_checks[pipe] == 0)
+        for (int c = STAT_BACK_TO_BACK; c <= STAT_SOURCE_SKIPPED; c++)
+          if (values[c] != 0)
+            check_status_index(pipe, 32 | c);
+      counter_checks[pipe]++;
+    endtask
+
+    task check_counter_values(int pipe, output bit [31:0] values [STATS]);
+      bit [31:0] value;
+      for (int c = 0; c < STATS; c++) begin
+        read_counter(pipe, c, value);
+        values[c] = value;
+      end
+      value = values[STAT_ACCEPTED];
       if (value != obs_accepted[pipe])
         fail($sformatf("pipe %0d accepted counter %0d, bench saw %0d", pipe, value, obs_accepted[pipe]));
-      read_counter(pipe, STAT_BACK_TO_BACK, value);
+      value = values[STAT_BACK_TO_BACK];
       if (value != obs_back_to_back[pipe])
         fail($sformatf("pipe %0d back-to-back counter %0d, bench saw %0d", pipe, value, obs_back_to_back[pipe]));
-      read_counter(pipe, STAT_OUT_OF_SERVICE, value);
+      value = values[STAT_OUT_OF_SERVICE];
       if (value != obs_out_of_service[pipe])
         fail($sformatf("pipe %0d out-of-service counter %0d, bench saw %0d", pipe, value, obs_out_of_service[pipe]));
-      read_counter(pipe, STAT_SOURCE_SKIPPED, value);
+      value = values[STAT_SOURCE_SKIPPED];
       if (value < needed_skips[pipe] || value > obs_accepted[pipe])
         fail($sformatf("pipe %0d source-skip counter %0d, bench needs at least %0d", pipe, value, needed_skips[pipe]));
-      read_counter(pipe, STAT_LEARN_RAISED, value);
+      value = values[STAT_LEARN_RAISED];
       if (value != obs_learn[pipe])
         fail($sformatf("pipe %0d learn counter %0d, bench saw %0d learn bits", pipe, value, obs_learn[pipe]));
       $display("pipe %0d counters: accepted %0d back-to-back %0d out-of-service %0d learn %0d", pipe,
                obs_accepted[pipe], obs_back_to_back[pipe], obs_out_of_service[pipe], obs_learn[pipe]);
+    endtask
+
+    // 5 to 7, then an index above the counters with one bit more than a counter's own, the learn and
+    // accepted counters first because traffic keeps them above 0
+    function int status_probe_index(int n);
+      int order [5] = '{STAT_LEARN_RAISED, STAT_ACCEPTED, STAT_SOURCE_SKIPPED, STAT_OUT_OF_SERVICE, STAT_BACK_TO_BACK};
+      n = n % 28;
+      if (n < 3)
+        return 5 + n;
+      n -= 3;
+      return (8 << (n % 5)) | order[n / 5];
+    endfunction
+
+    task check_status_index(int pipe, int index);
+      row_t row;
+      int status;
+      table_read(pipe, int'(T_STATUS), index, row, status, 1);
+      if (status != AHB_OKAY)
+        fail($sformatf("status index %0d of pipe %0d got status %0d", index, pipe, status));
+      else if (row[31:0] != 0)
+        fail($sformatf("status index %0d of pipe %0d reads %h, expected 0", index, pipe, row[31:0]));
+    endtask
+
+    // a row of the standard tables that traffic never changes
+    task check_standard_row(int pipe, int n);
+      int k = n / 4;
+      case (n % 4)
+        0: begin
+          int v = k % 5;
+          int way = (v == 2) ? 1 : 0;
+          check_row(pipe, int'(T_VNI0) + way, vni_index(way, vnis[v]), 2);
+        end
+        1: begin
+          int r = k % 6;
+          int way = (r == 2) ? 1 : (k / 6) % 2;
+          check_row(pipe, int'(T_EP0) + way, ep_index(way, remotes[r]), 2);
+        end
+        2: check_row(pipe, T_GROUP, 1 + k % 5, 1);
+        default: check_row(pipe, T_MEMBER, standard_members[k % 18], 2);
+      endcase
+    endtask
+
+    // reads of every pipe in the mask, and now and then a rewrite of a group row with its own value,
+    // while lookups and inserts keep the table ports and the read-back path busy
+    task probe_while_busy();
+      while (probing) begin
+        int p = probe_pipe;
+        int kind = probe_count % 8;
+        for (int k = 0; k < PIPES && !mask_model[p]; k++)
+          p = (p + 1) % PIPES;
+        if (!mask_model[p])
+          break;
+        case (kind)
+          0, 1, 2, 4, 5, 6: begin
+            check_status_index(p, status_probe_index(probe_status[p]));
+            probe_status[p]++;
+          end
+          3: begin
+            check_standard_row(p, probe_row[p]);
+            probe_row[p]++;
+          end
+          default: begin
+            if (mask_model[0]) begin
+              int g = 1 + (probe_count / 8) % 5;
+              table_write(T_GROUP, g, image[0].read(T_GROUP, g));
+            end
+          end
+        endcase
+        probe_count++;
+        if (kind != 7)
+          probe_pipe = (p + 1) % PIPES;
+      end
+    endtask
+
+    task wait_traffic_probing();
+      probing = 1;
+      fork
+        begin
+          wait_traffic_done();
+          probing = 0;
+        end
+        probe_while_busy();
+      join
+    endtask
+
+    task wait_cycles_probing(int n);
+      probing = 1;
+      fork
+        begin
+          wait_cycles(n);
+          probing = 0;
+        end
+        probe_while_busy();
+      join
     endtask
 
     function void clear_observed(int pipe);
@@ -972,7 +1096,8 @@ package ovl_bench_pkg;
     function void choose_standard_values();
       bit [23:0] vni = 24'h010203;
       int count = 0;
-      local_vteps = '{32'h0a00_0001, 32'h0a00_0002, 32'h0a00_0003, 32'h0a00_0004};
+      // every address bit is 1 in one local vtep and 0 in another
+      local_vteps = '{32'h0a00_0001, 32'hf5ff_fffe, 32'h5aa5_c33c, 32'ha55a_3cc3};
       local_invalid = 32'h0a00_0006;
       vni_bds = '{9'd1, 9'd2, 9'd3, 9'd4, 9'd300};
       // distinct rows in each way
@@ -1049,13 +1174,26 @@ package ovl_bench_pkg;
         table_write(plan.write_table[j], plan.write_index[j], plan.write_row[j]);
     endtask
 
+    // a mac row in a chosen way, where a lookup still finds it; the lowest empty way if that row is taken
+    task place_mac_in_way(bit [8:0] bd, bit [47:0] mac, bit [31:0] vtep, int way);
+      key_t key = make_key(bd, mac);
+      bit [31:0] known;
+      int found;
+      if (image[0].rows[int'(T_MAC0) + way][key_index(way, key)][MAC_ROW_VALID] || image[0].mac_find(key, known, found))
+        place_mac(bd, mac, vtep);
+      else
+        table_write(int'(T_MAC0) + way, key_index(way, key), mac_row(1, bd, mac, vtep));
+    endtask
+
+    // hosts spread over every way, host 0 of bd v in way v + 1, so that source and destination
+    // checks read every way's index
     task load_hosts();
       for (int v = 0; v < 5; v++) begin
         hosts_per_bd[v] = (v == 0) ? 6 : 3;
         for (int h = 0; h < hosts_per_bd[v]; h++) begin
           host_macs[v][h] = rand_mac();
           host_vteps[v][h] = remotes[h];
-          place_mac(vni_bds[v], host_macs[v][h], host_vteps[v][h]);
+          place_mac_in_way(vni_bds[v], host_macs[v][h], host_vteps[v][h], (v + 1 + h) % MAC_WAYS);
         end
       end
     endtask
@@ -1093,6 +1231,18 @@ package ovl_bench_pkg;
         if (!status[24] && sum_before == sum_after)
           break;
       end
+    endtask
+
+    task wait_idle_engine();
+      bit [31:0] status;
+      int polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_STATUS, status);
+        polls++;
+      end while (status[24] && polls < 200);
+      if (status[24])
+        fail("insert engine never became idle");
     endtask
 
     task engine_counter_sum(output bit [31:0] sum);
@@ -1179,6 +1329,7 @@ package ovl_bench_pkg;
       bit [31:0] status;
       bit [PIPES-1:0] saved_background;
       int polls = 0;
+      longint power_start = vif.cycle;
       for (int p = SWITCHED_FIRST; p < PIPES; p++) begin
         service_state[p] = SVC_OUT;
         first_accept_mark[p] = NEVER;
@@ -1217,6 +1368,7 @@ package ovl_bench_pkg;
         wait_cycles(50);
       end
       wait_power_state(4);
+      note($sformatf("pipes 4 to 7 returned, power-up took %0d cycles", vif.cycle - power_start));
       wait_cycles(int'(SERVICE_MARGIN));
       for (int p = SWITCHED_FIRST; p < PIPES; p++)
         if (service_pipes[p]) begin
@@ -1547,7 +1699,7 @@ package ovl_bench_pkg;
       for (int p = 0; p < PIPES; p++)
         for (int n = 0; n < per_pipe; n++)
           push(p, 2, gen_descriptor(p));
-      wait_traffic_done();
+      wait_traffic_probing();
       for (int p = 0; p < PIPES; p++) begin
         if (total_results[p] < 2) begin
           fail($sformatf("pipe %0d returned %0d results", p, total_results[p]));
@@ -1562,10 +1714,67 @@ package ovl_bench_pkg;
       $display("FIGURE lookups_per_us %.2f", lowest);
       $display("FIGURE latency_cycles %0d", max_latency);
       settle_keys();
-      for (int p = 0; p < PIPES; p++)
-        check_pipe_counters(p);
       read_engine_counts(counts);
       check_learning_totals(counts);
+      check_learn_order(8'hff);
+      for (int p = 0; p < PIPES; p++)
+        check_pipe_counters(p);
+    endtask
+
+    // from each pipe two pairs of requests two cycles apart, the first mac of the first pair again in the
+    // second with another vtep: every mac is learned and the later vtep wins, as far as learn bits were raised
+    task check_learn_order(bit [7:0] pipes);
+      bit [47:0] macs [PIPES][3];
+      bit [31:0] vteps [4] = '{remotes[0], remotes[2], remotes[1], remotes[5]};
+      int order [4] = '{0, 1, 0, 2};
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      lrn_drop_sum(pipes, drops_before);
+      recorded.delete();
+      // one pipe at a time with the engine idle, so the pending table never fills and no queue holds more than two
+      for (int p = 0; p < PIPES; p++)
+        if (pipes[p]) begin
+          int v = p % 5;
+          for (int k = 0; k < 3; k++)
+            macs[p][k] = rand_mac();
+          for (int n = 0; n < 4; n++)
+            push(p, (n == 2) ? 60 : 2, good_descriptor(v, host_macs[v][0], macs[p][order[n]], vteps[n]), 0, 0, 1);
+          wait_traffic_done();
+          wait_idle_engine();
+        end
+      quiesce();
+      settle_keys();
+      lrn_drop_sum(pipes, drops_after);
+      if (drops_after != drops_before)
+        fail($sformatf("%0d learn requests dropped while no queue held more than two", drops_after - drops_before));
+      for (int p = 0; p < PIPES; p++)
+        if (pipes[p]) begin
+          bit learned [4];
+          bit expect_present [3] = '{0, 0, 0};
+          bit [31:0] expect_vtep [3];
+          int seen = 0;
+          int v = p % 5;
+          foreach (recorded[j])
+            if (recorded[j].pipe == p && seen < 4) begin
+              learned[seen] = recorded[j].result[R_LEARN];
+              seen++;
+            end
+          if (seen != 4) begin
+            fail($sformatf("pipe %0d gave %0d of 4 results of the learning order check", p, seen));
+            continue;
+          end
+          for (int n = 0; n < 4; n++)
+            if (learned[n]) begin
+              expect_present[order[n]] = 1;
+              expect_vtep[order[n]] = vteps[n];
+            end
+          for (int k = 0; k < 3; k++) begin
+            ovl_ref_mac_state st = view.state(make_key(vni_bds[v], macs[p][k]));
+            if (expect_present[k] && (!st.present || st.vtep != expect_vtep[k]))
+              fail($sformatf("MAC %h learned from pipe %0d holds %0d/%h, expected the last requested VTEP %h", macs[p][k],
+                             p, st.present, st.vtep, expect_vtep[k]));
+          end
+        end
     endtask
 
     // learn requests raised against what the top counted
@@ -1820,7 +2029,7 @@ package ovl_bench_pkg;
       for (int p = 0; p < 4; p++)
         for (int n = 0; n < 1300; n++)
           push(p, 2, gen_descriptor(p));
-      wait_traffic_done();
+      wait_traffic_probing();
       settle_keys();
       read_engine_counts(counts);
       for (int p = 0; p < 4; p++)
@@ -1838,7 +2047,7 @@ package ovl_bench_pkg;
         fail("moves or insert failures during a flood of new MACs");
       $display("flood: %0d new MACs learned, %0d not yet", present_pool, missing);
 
-      // each missing mac once more, slowly: all are learned unless its request was dropped
+      // each missing mac once more, slowly from each pipe: all are learned unless its request was dropped
       note("each missing mac once more, slowly: all are learned unless its request was dropped");
       begin
         bit [31:0] drops_before = 0;
@@ -1851,7 +2060,7 @@ package ovl_bench_pkg;
         end
         for (int k = 0; k < pool.size(); k++)
             if (!view.state(make_key(vni_bds[pool[k].v], pool[k].mac)).present)
-              push(0, 60, good_descriptor(pool[k].v, host_macs[pool[k].v][0], pool[k].mac, pool[k].vtep));
+              push(k % 4, 120, good_descriptor(pool[k].v, host_macs[pool[k].v][0], pool[k].mac, pool[k].vtep));
         wait_traffic_done();
         settle_keys();
         for (int p = 0; p < 4; p++) begin
@@ -1870,14 +2079,21 @@ package ovl_bench_pkg;
         check_pipe_counters(p);
     endtask
 
-    // test: ecmp groups of every count with extreme flow hashes
+    // test: ecmp groups of every count from 1 to 256
     task test_ecmp();
       bit [31:0] group_remotes [8];
       bit [47:0] group_hosts [8];
-      int counts [$];
+      bit [15:0] extremes [6] = '{16'h0000, 16'h0001, 16'h7fff, 16'hfffe, 16'h5555, 16'haaaa};
       int v = 1;
+      int sent_lookups = 0;
+      bit [47:0] source = rand_mac();
       start_run();
-      standard_start(8'h0f, 0);
+      // only the rows these lookups pass through
+      for (int n = 0; n < 4; n++)
+        config_write(n, local_vteps[n]);
+      config_write(CFG_VTEP_VALID, 32'h0000_000f);
+      table_write(T_VNI0, vni_index(0, vnis[v]), vni_row(1, vnis[v], vni_bds[v]));
+      set_service(8'h0f, 0);
       flight_margin = 48;
 
       // eight endpoints to groups 100 to 107, one host behind each
@@ -1905,35 +2121,32 @@ package ovl_bench_pkg;
         group_hosts[k] = rand_mac();
         place_mac(vni_bds[v], group_hosts[k], group_remotes[k]);
       end
-      // counts with their bases; extreme hash halves on every count
-      begin
-        int list [40] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 31, 32, 33, 63, 64, 65, 100,
-                          127, 128, 129, 150, 191, 192, 193, 200, 220, 240, 250, 252, 253, 254, 255, 256};
-        bit [15:0] upper [8] = '{16'h0000, 16'h0001, 16'h7fff, 16'h8000, 16'hfffe, 16'hffff, 16'h5555, 16'haaaa};
-        bit needed [256];
-        foreach (list[n])
-          counts.push_back(list[n]);
-        foreach (needed[i])
-          needed[i] = 0;
-        foreach (counts[n])
-          foreach (upper[u])
-            needed[member_address({upper[u], 16'h0}, 9'(counts[n]), 8'((counts[n] * 37 + 200) & 255))] = 1;
-        // rows that no lookup should select stay 0, so a wrong address shows
-        for (int i = 0; i < 256; i++)
-          if (needed[i] && image[0].read(T_MEMBER, i) != member_row(ecmp_next_hop(i)))
-            table_write(T_MEMBER, i, member_row(ecmp_next_hop(i)));
 
-        // count n goes to group 100 + n mod 8, its lookups follow two writes later
-        for (int n = 0; n < counts.size() + 2; n++) begin
-          if (n < counts.size())
-            table_write(T_GROUP, 100 + n % 8, group_row(9'(counts[n]), 8'((counts[n] * 37 + 200) & 255)));
-          if (n >= 2) begin
-            int k = (n - 2) % 8;
-            foreach (upper[u]) begin
-              bit [31:0] lower = rand32();
-              push(u % 4, 2, descriptor(host_vteps[v][0], local_vteps[u % 4], VXLAN_PORT_RESET, vnis[v], group_hosts[k],
-                                         host_macs[v][0], {upper[u], lower[15:0]}));
-            end
+      // member rows 64 to 127 hold distinct next hops and every other row its own or 0, so a wrong
+      // address shows; a count above 64 gets a base that puts its offsets count - 64 to count - 1 on
+      // rows 64 to 127, and its hashes are drawn to fall there
+      note("member rows 64 to 127, then every count with hashes that select them");
+      for (int i = 64; i < 128; i++)
+        table_write(T_MEMBER, i, member_row(ecmp_next_hop(i)));
+
+      // count n goes to group 100 + n mod 8, its lookups follow two writes later
+      for (int n = 1; n <= 258; n++) begin
+        if (n <= 256)
+          table_write(T_GROUP, 100 + n % 8, group_row(9'(n), 8'(n <= 64 ? 64 : 128 - n)));
+        if (n >= 3) begin
+          int c = n - 2;
+          int lowest = (c <= 64) ? 0 : ((c - 64) * 65536 + c - 1) / c;
+          bit [15:0] upper [4];
+          upper[0] = 16'hffff;
+          upper[1] = (c <= 128) ? 16'h8000 : 16'(lowest + rand_below(65536 - lowest));
+          upper[2] = 16'(lowest);
+          upper[3] = (c <= 64) ? extremes[c % 6] : 16'(lowest + rand_below(65536 - lowest));
+          foreach (upper[u]) begin
+            bit [31:0] lower = rand32();
+            int p = sent_lookups % 4;
+            push(p, 2, descriptor(remotes[0], local_vteps[u], VXLAN_PORT_RESET, vnis[v], group_hosts[c % 8], source,
+                                  {upper[u], lower[15:0]}));
+            sent_lookups++;
           end
         end
       end
@@ -2152,13 +2365,17 @@ package ovl_bench_pkg;
 
       // test mode holds the request to the regulator high while the register says off
       note("test mode holds the request to the regulator high while the register says off");
+      // the clamps open on partitions that were never clocked since the reset, so their outputs are not judged
       reg_expect(A_PWR_CTRL, 32'h0);
+      unjudged = 8'hf0;
       vif.test_mode = 1;
       wait_cycles(6);
       if (vdd_sw_req_sample !== 1'b1)
         fail("vdd_sw_req low while test_mode is 1");
       vif.test_mode = 0;
-      wait_cycles(6);
+      wait_cycles(2);
+      unjudged = '0;
+      wait_cycles(4);
       if (vdd_sw_req_sample !== 1'b0)
         fail("vdd_sw_req high after test_mode returned to 0 with pipes 4 to 7 off");
     endtask
@@ -2335,7 +2552,7 @@ package ovl_bench_pkg;
       make_pool(40, 8);
       traffic_kind = TRAFFIC_LEARN;
       background = 8'hff;
-      wait_cycles(300);
+      wait_cycles_probing(300);
       power_down();
       reg_expect(A_PWR_STATUS, 32'h20, 32'h6f);
       reg_expect(A_STATUS, 32'h0, 32'h0000_f0f0);
@@ -2357,20 +2574,62 @@ package ovl_bench_pkg;
       join
       background[0] = 1;
       reg_expect(A_PWR_STATUS, 32'h54, 32'h7f);
-      wait_cycles(800);
+      wait_cycles_probing(800);
 
       // loss of good while on: clamps at once, pipes 0 to 3 and learning go on
       note("loss of good while on: clamps at once, pipes 0 to 3 and learning go on");
       reg_read(A_INSERTS, inserts_at_fault);
       reg_write(A_IRQ_STATUS, 32'hf);
-      @(negedge vif.core_clk);
-      #0.2;
-      regulator_fault = 1;
-      // results in flight are clamped away
-      for (int p = SWITCHED_FIRST; p < PIPES; p++) begin
-        service_state[p] = SVC_EITHER;
-        for (int j = 0; j < sent[p].size(); j++)
-          sent[p][j].expect_accept = 2;
+      // known sources only, so that no insert delays the reads below
+      traffic_kind = TRAFFIC_HOSTS;
+      wait_idle_engine();
+      // good falls while a read of pipe 5 waits for a mac slot; it ends with ERROR, or with its row
+      // if it was answered first, and a read of another pipe follows at once
+      begin
+        longint took [2];
+        longint lead;
+        longint start;
+        bit [31:0] unused;
+        int status;
+        row_t row;
+        for (int k = 0; k < 2; k++) begin
+          set_table_address(5, int'(T_MAC0) + 1, 7);
+          start = vif.cycle;
+          ahb_transfer(1, A_TBL_CMD, 32'd1, 3'd2, 0, unused, status);
+          took[k] = vif.cycle - start;
+          if (status != AHB_OKAY)
+            fail($sformatf("table read of pipe 5 got status %0d", status));
+        end
+        lead = (took[0] < took[1] ? took[0] : took[1]) - 21;
+        set_table_address(5, int'(T_MAC0) + 1, 7);
+        fork
+          begin
+            ahb_transfer(1, A_TBL_CMD, 32'd1, 3'd2, 0, unused, status);
+            note($sformatf("table read of pipe 5 in flight when good fell: status %0d", status));
+          end
+          begin
+            wait_cycles(int'(lead));
+            #0.2;
+            regulator_fault = 1;
+            // results in flight are clamped away
+            for (int p = SWITCHED_FIRST; p < PIPES; p++) begin
+              service_state[p] = SVC_EITHER;
+              for (int j = 0; j < sent[p].size(); j++)
+                sent[p][j].expect_accept = 2;
+            end
+          end
+        join
+        if (status == AHB_OKAY) begin
+          for (int k = 0; k < 4; k++) begin
+            reg_read(A_TBL_RDATA + 4 * k, unused);
+            row[32 * k +: 32] = unused;
+          end
+          if (row != image[5].read(int'(T_MAC0) + 1, 7))
+            fail($sformatf("pipe 5 table 3 row 7 reads %h, model %h", row, image[5].read(int'(T_MAC0) + 1, 7)));
+        end
+        check_standard_row(1, 0);
+        check_standard_row(2, 1);
+        traffic_kind = TRAFFIC_LEARN;
       end
       wait_cycles(8);
       expect_clamped = 1;
@@ -2385,7 +2644,7 @@ package ovl_bench_pkg;
       access_expect(1, A_TBL_CMD, 32'd1, 3'd2, AHB_ERROR);
       for (int p = SWITCHED_FIRST; p < PIPES; p++)
         clear_observed(p);
-      wait_cycles(1500);
+      wait_cycles_probing(1500);
       reg_read(A_INSERTS, value);
       if (value == inserts_at_fault)
         fail("no insert after the loss of VDD_SW good");
@@ -2397,7 +2656,7 @@ package ovl_bench_pkg;
       background[0] = 0;
       power_up(8'hf0);
       background[0] = 1;
-      wait_cycles(1000);
+      wait_cycles_probing(1000);
       stop_background();
       settle_keys();
       for (int p = 0; p < PIPES; p++)
@@ -2444,13 +2703,14 @@ package ovl_bench_pkg;
     task test_service();
       engine_counts_t counts;
       start_run();
+      power_up(8'h00);
       configure_standard();
       load_hosts();
       traffic_kind = TRAFFIC_HOSTS;
 
       // before the in-service message every descriptor is dropped
       note("before the in-service message every descriptor is dropped");
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < PIPES; p++)
         for (int n = 0; n < 12; n++)
           push(p, (n % 3 == 0) ? 1 : 3, gen_descriptor(p));
       wait_traffic_done();
@@ -2458,26 +2718,24 @@ package ovl_bench_pkg;
       // descriptors while the message is on its way
       note("descriptors while the message is on its way");
       background_gap = 3;
-      background = 8'h0f;
-      set_service(8'h0f, 0);
+      background = 8'hff;
+      set_service(8'hff, 0);
 
       // back-to-back patterns, learning off: requests discarded without counting
       note("back-to-back patterns, learning off: requests discarded without counting");
       background = '0;
       wait_traffic_done();
-      make_pool(8, 4);
+      make_pool(8, PIPES);
       traffic_kind = TRAFFIC_LEARN;
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < PIPES; p++)
         for (int n = 0; n < 400; n++)
           push(p, 1 + rand_below(3), gen_descriptor(p));
       wait_traffic_done();
-      for (int p = 0; p < 4; p++)
-        check_pipe_counters(p);
       quiesce();
       read_engine_counts(counts);
       if (counts.inserts != 0 || counts.merges != 0)
         fail("learn requests were used while learning was disabled");
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < PIPES; p++) begin
         bit [31:0] value;
         reg_read(A_LRN_DROP + 4 * p, value);
         if (value != 0)
@@ -2490,14 +2748,14 @@ package ovl_bench_pkg;
       background_gap = 2;
       for (int p = 0; p < PIPES; p++)
         background_gaps[p] = 0;
-      background = 8'h0f;
+      background = 8'hff;
       wait_cycles(100);
-      set_service(8'h0b, 0);
+      set_service(8'hbb, 0);
       wait_cycles(200);
-      set_service(8'h0f, 0);
+      set_service(8'hff, 0);
       wait_cycles(200);
       stop_background();
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < PIPES; p++)
         check_pipe_counters(p);
     endtask
 
@@ -2505,8 +2763,11 @@ package ovl_bench_pkg;
     task test_mbist();
       bit [31:0] value;
       int polls;
+      bit [7:0] tested = 8'h74;
       start_run();
-      standard_start(8'h0f, 1);
+      set_service(8'hff, 1);
+      power_up(8'hf0);
+      standard_start(8'hff, 1);
       traffic_kind = TRAFFIC_HOSTS;
       reg_write(A_IRQ_ENABLE, 32'h4);
 
@@ -2514,87 +2775,168 @@ package ovl_bench_pkg;
       note("refused starts");
       access_expect(1, A_MBIST_START, 32'h04, 3'd2, AHB_ERROR);
       access_expect(1, A_MBIST_START, 32'h01, 3'd2, AHB_ERROR);
-      access_expect(1, A_MBIST_START, 32'h10, 3'd2, AHB_ERROR);
+      access_expect(1, A_MBIST_START, 32'h80, 3'd2, AHB_ERROR);
       reg_expect(A_MBIST_STATUS, 32'h0, 32'h00ff_ffff);
 
-      // pipe 2 out of service, the others busy
-      note("pipe 2 out of service, the others busy");
-      set_service(8'h0b, 1);
-      background = 8'h0a;
-      reg_write(A_MBIST_START, 32'h04);
-      mask_model[2] = 0;
+      // pipes 2, 4, 5 and 6 out of service, the others busy
+      note("pipes 2, 4, 5 and 6 out of service, the others busy");
+      set_service(~tested, 1);
+      background = 8'h8a;
+      reg_write(A_MBIST_START, {24'd0, tested});
+      mask_model &= ~tested;
       wait_cycles(60);
       set_table_address(2, int'(T_MEMBER), 10);
       access_expect(1, A_TBL_CMD, 32'd1, 3'd2, AHB_ERROR);
-      reg_write(A_SERVICE, 32'h0000_010f);
+      set_table_address(5, int'(T_MEMBER), 10);
+      access_expect(1, A_TBL_CMD, 32'd1, 3'd2, AHB_ERROR);
+      reg_write(A_SERVICE, 32'h0000_01ff);
       polls = 0;
       do begin
-        wait_cycles(200);
+        wait_cycles(100);
         reg_read(A_MBIST_STATUS, value);
         polls++;
-      end while (!value[2] && polls < 400);
-      if (value[2] != 1 || value[10] != 0)
-        fail($sformatf("bist of pipe 2: MBIST_STATUS %h", value));
-      reg_expect(A_MBIST_FAIL + 8, 32'h0, FAIL_MASK);
+      end while ((value[7:0] & tested) != tested && polls < 800);
+      if ((value[7:0] & tested) != tested || (value[15:8] & tested) != 0)
+        fail($sformatf("bist of pipes %b: MBIST_STATUS %h", tested, value));
+      for (int p = 0; p < PIPES; p++)
+        if (tested[p])
+          reg_expect(A_MBIST_FAIL + 4 * p, 32'h0, FAIL_MASK);
       reg_expect(A_IRQ_STATUS, 32'h4, 32'h4);
+      for (int p = 0; p < PIPES; p++)
+        if (tested[p])
+          service_state[p] = SVC_EITHER;
+
+      // the sweep holds inserts back, so new macs wait in every shadow while pipes 0, 1, 3 and 7 look them up
+      polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_STATUS, value);
+        polls++;
+      end while ((value[15:8] & tested) != tested && polls < 400);
+      if ((value[15:8] & tested) != tested)
+        fail($sformatf("pipes %b never rejoined the mask after their bist (STATUS %h)", tested, value));
+      check_waiting_macs(8'h8b);
+
       // the restore sweep ends with the in-service message
-      service_state[2] = SVC_EITHER;
       polls = 0;
       do begin
         wait_cycles(100);
         reg_read(A_STATUS, value);
         polls++;
-      end while (!value[2] && polls < 600);
-      if (!value[2])
-        fail($sformatf("pipe 2 never returned to service after its bist (STATUS %h)", value));
-      mask_model[2] = 1;
-      image[2].copy_from(image[0]);
+      end while ((value[7:0] & tested) != tested && polls < 600);
+      if ((value[7:0] & tested) != tested)
+        fail($sformatf("pipes %b never returned to service after their bist (STATUS %h)", tested, value));
+      for (int p = 0; p < PIPES; p++)
+        if (tested[p])
+          image[p].copy_from(image[0]);
+      mask_model |= tested;
       wait_cycles(int'(SERVICE_MARGIN));
-      service_state[2] = SVC_IN;
-      service_start[2] = vif.cycle;
-      background = 8'h0f;
+      for (int p = 0; p < PIPES; p++)
+        if (tested[p]) begin
+          service_state[p] = SVC_IN;
+          service_start[p] = vif.cycle;
+        end
+      background = 8'hff;
       check_standard_rows(2);
-      wait_cycles(400);
+      for (int v = 0; v < 5; v++)
+        check_home_row(5, make_key(vni_bds[v], host_macs[v][0]));
+      wait_cycles_probing(400);
       stop_background();
-      for (int p = 0; p < 4; p++)
-        check_pipe_counters(p);
+      settle_keys();
+      for (int p = 0; p < PIPES; p++)
+        if (tested[p] || p == 7)
+          check_pipe_counters(p);
 
-      // every pipe out of service: bist of pipes 0 to 3, tables empty after it
-      note("every pipe out of service: bist of pipes 0 to 3, tables empty after it");
+      // every pipe out of service: bist of all pipes, tables empty after it
+      note("every pipe out of service: bist of all pipes, tables empty after it");
       set_service(8'h00, 1);
       reg_write(A_IRQ_STATUS, 32'hf);
-      reg_write(A_MBIST_START, 32'h0f);
+      reg_write(A_MBIST_START, 32'hff);
       mask_model = '0;
       polls = 0;
       do begin
         wait_cycles(200);
         reg_read(A_MBIST_STATUS, value);
         polls++;
-      end while (value[3:0] != 4'hf && polls < 400);
-      if (value[3:0] != 4'hf || value[15:8] != 0)
-        fail($sformatf("bist of pipes 0 to 3: MBIST_STATUS %h", value));
-      for (int p = 0; p < 4; p++)
+      end while (value[7:0] != 8'hff && polls < 400);
+      if (value[7:0] != 8'hff || value[15:8] != 0)
+        fail($sformatf("bist of every pipe: MBIST_STATUS %h", value));
+      for (int p = 0; p < PIPES; p++)
         reg_expect(A_MBIST_FAIL + 4 * p, 32'h0, FAIL_MASK);
-      wait_pipes_ready(8'h0f);
-      for (int p = 0; p < 4; p++)
+      wait_pipes_ready(8'hff);
+      for (int p = 0; p < PIPES; p++)
         image[p].clear_tables();
       view.reset();
-      check_standard_rows(0);
-      for (int v = 0; v < 5; v++)
-        check_row(3, int'(T_VNI0), vni_index(0, vnis[v]), 2);
-      set_service(8'h0f, 1);
-      background = 8'h0f;
+      for (int p = 0; p < PIPES; p += 3) begin
+        for (int v = 0; v < 5; v++)
+          check_row(p, int'(T_VNI0), vni_index(0, vnis[v]), 2);
+        check_row(p, T_GROUP, 1 + p % 5, 1);
+        check_home_row(p + 1, make_key(vni_bds[p % 5], host_macs[p % 5][0]));
+      end
+      set_service(8'hff, 1);
+      background = 8'hff;
       wait_cycles(300);
       stop_background();
     endtask
 
+    // new macs learned while the restore sweep holds inserts back fill the pending table, so once one pipe
+    // has found a mac every pipe in service must find it with its vtep; member rows 0 to 7 are rewritten
+    // meanwhile, with messages whose index is that of a pending entry
+    task check_waiting_macs(bit [7:0] pipes);
+      int learners [$];
+      bit [47:0] macs [PENDING];
+      key_t keys [PENDING];
+      bit [31:0] value;
+      longint start;
+      int learned = 0;
+      background = '0;
+      wait_traffic_done();
+      for (int p = 0; p < PIPES; p++)
+        if (pipes[p])
+          learners.push_back(p);
+      for (int k = 0; k < PENDING; k++) begin
+        int v = k % 5;
+        macs[k] = rand_mac();
+        keys[k] = make_key(vni_bds[v], macs[k]);
+        push(learners[k % learners.size()], 2, good_descriptor(v, host_macs[v][0], macs[k], remotes[k % 3]));
+      end
+      for (int n = 0; n < 160; n++)
+        foreach (learners[j]) begin
+          int k = (n + j) % PENDING;
+          int v = k % 5;
+          push(learners[j], 8, good_descriptor(v, macs[k], host_macs[v][0], host_vteps[v][0]));
+        end
+      start = vif.cycle;
+      fork
+        wait_traffic_done();
+        begin
+          wait_cycles(200);
+          for (int i = 0; i < PENDING; i++)
+            table_write(T_MEMBER, i, image[0].read(T_MEMBER, i));
+        end
+      join
+      reg_read(A_STATUS, value);
+      if ((value[7:0] & ~pipes) != 0)
+        fail($sformatf("the restore sweep ended before the lookups of waiting MACs were done (STATUS %h)", value));
+      for (int k = 0; k < PENDING; k++)
+        if (view.in_flux(keys[k])) begin
+          learned++;
+          if (view.state(keys[k]).first_seen < 0)
+            fail($sformatf("learned MAC %h never found while it waited for the restore sweep", macs[k]));
+          else
+            note($sformatf("waiting MAC %h found %0d cycles into the lookups", macs[k], view.state(keys[k]).first_seen - start));
+        end
+      if (learned == 0)
+        fail("no MAC learned while the restore sweep ran");
+    endtask
+
     task check_standard_rows(int pipe);
       for (int v = 0; v < 5; v++)
-        for (int w = 0; w < 2; w++)
-          check_row(pipe, int'(T_VNI0) + w, vni_index(w, vnis[v]), 2);
+        check_row(pipe, int'(T_VNI0) + (v == 2 ? 1 : 0), vni_index(v == 2 ? 1 : 0, vnis[v]), 2);
+      check_row(pipe, int'(T_VNI1), vni_index(1, vnis[3]), 2);
       for (int r = 0; r < 6; r++)
-        for (int w = 0; w < 2; w++)
-          check_row(pipe, int'(T_EP0) + w, ep_index(w, remotes[r]), 2);
+        check_row(pipe, int'(T_EP0) + (r == 2 ? 1 : 0), ep_index(r == 2 ? 1 : 0, remotes[r]), 2);
+      check_row(pipe, int'(T_EP1), ep_index(1, remotes[5]), 2);
       for (int g = 1; g <= 5; g++)
         check_row(pipe, T_GROUP, g, 1);
       check_row(pipe, T_MEMBER, 10, 2);
@@ -2646,7 +2988,14 @@ package ovl_bench_pkg;
       vif.scan_in = '0;
       vif.core_rst_n = 0;
       vif.hresetn = 0;
+      probing = 0;
+      probe_count = 0;
+      probe_pipe = 0;
+      unjudged = '0;
       for (int p = 0; p < PIPES; p++) begin
+        probe_row[p] = p;
+        probe_status[p] = 0;
+        counter_checks[p] = 0;
         desc_valid_drive[p] = 0;
         desc_data_drive[p] = '0;
         image[p] = new();
