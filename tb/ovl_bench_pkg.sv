@@ -141,6 +141,7 @@ package ovl_bench_pkg;
     int unsigned obs_out_of_service [PIPES];
     int unsigned obs_learn [PIPES];
     int unsigned needed_skips [PIPES];
+    int unsigned source_due [PIPES];
     int unsigned total_results [PIPES];
     longint first_result [PIPES];
     longint last_result [PIPES];
@@ -178,6 +179,7 @@ package ovl_bench_pkg;
 
     // standard configuration
     bit [31:0] local_vteps [4];
+    int local_slots [4] = '{0, 6, 9, 15};
     bit [31:0] local_invalid;
     bit [23:0] vnis [5];
     bit [8:0] vni_bds [5];
@@ -228,6 +230,7 @@ package ovl_bench_pkg;
     int probe_row [PIPES];
     int probe_status [PIPES];
     int counter_checks [PIPES];
+    bit quiesce_probes;
 
     // messages and failures
 
@@ -508,6 +511,7 @@ package ovl_bench_pkg;
 
       dkey = make_key(bd, dmac);
       skey = make_key(bd, smac);
+      source_due[p]++;
 
       // destination seen
       if (miss != MISS_MAC)
@@ -826,8 +830,9 @@ package ovl_bench_pkg;
       if (value != obs_out_of_service[pipe])
         fail($sformatf("pipe %0d out-of-service counter %0d, bench saw %0d", pipe, value, obs_out_of_service[pipe]));
       value = values[STAT_SOURCE_SKIPPED];
-      if (value < needed_skips[pipe] || value > obs_accepted[pipe])
-        fail($sformatf("pipe %0d source-skip counter %0d, bench needs at least %0d", pipe, value, needed_skips[pipe]));
+      if (value < needed_skips[pipe] || value > source_due[pipe])
+        fail($sformatf("pipe %0d source-skip counter %0d, bench needs %0d to %0d", pipe, value, needed_skips[pipe],
+                       source_due[pipe]));
       value = values[STAT_LEARN_RAISED];
       if (value != obs_learn[pipe])
         fail($sformatf("pipe %0d learn counter %0d, bench saw %0d learn bits", pipe, value, obs_learn[pipe]));
@@ -935,6 +940,7 @@ package ovl_bench_pkg;
       obs_out_of_service[pipe] = 0;
       obs_learn[pipe] = 0;
       needed_skips[pipe] = 0;
+      source_due[pipe] = 0;
     endfunction
 
     // configuration flops through the registers
@@ -1093,8 +1099,12 @@ package ovl_bench_pkg;
 
     // standard tables
 
+    // every vni and remote vtep bit is 1 in one value and 0 in another
     function void choose_standard_values();
-      bit [23:0] vni = 24'h010203;
+      bit [23:0] vni_seeds [5] = '{24'h010203, 24'hfefdfc, 24'h5aa5c3, 24'ha55a3c, 24'h3cc35a};
+      bit [31:0] remote_seeds [6] = '{32'hc0a8_0101, 32'h3f57_fefe, 32'h5aa5_0ff0, 32'ha55a_f00f, 32'h0ff0_5aa5,
+                                      32'hf00f_a55a};
+      bit [23:0] vni = vni_seeds[0];
       int count = 0;
       // every address bit is 1 in one local vtep and 0 in another
       local_vteps = '{32'h0a00_0001, 32'hf5ff_fffe, 32'h5aa5_c33c, 32'ha55a_3cc3};
@@ -1110,12 +1120,15 @@ package ovl_bench_pkg;
         if (!clash) begin
           vnis[count] = vni;
           count++;
+          if (count < 5)
+            vni = vni_seeds[count];
+        end else begin
+          vni = vni + 24'h001301;
         end
-        vni = vni + 24'h001301;
       end
       count = 0;
       begin
-        bit [31:0] remote = 32'hc0a8_0101;
+        bit [31:0] remote = remote_seeds[0];
         while (count < 6) begin
           bit clash = 0;
           for (int r = 0; r < count; r++)
@@ -1125,8 +1138,11 @@ package ovl_bench_pkg;
           if (!clash) begin
             remotes[count] = remote;
             count++;
+            if (count < 6)
+              remote = remote_seeds[count];
+          end else begin
+            remote = remote + 32'h0000_0107;
           end
-          remote = remote + 32'h0000_0107;
         end
       end
     endfunction
@@ -1135,11 +1151,19 @@ package ovl_bench_pkg;
       return {8'h02, 8'(index * 7), 16'hbeef, 8'(index), 8'(~index)};
     endfunction
 
+    // the standard local vteps sit in slots 0, 6, 9 and 15
+    task configure_local_vteps();
+      bit [15:0] valid = '0;
+      foreach (local_slots[n]) begin
+        config_write(local_slots[n], local_vteps[n]);
+        valid[local_slots[n]] = 1;
+      end
+      config_write(CFG_VTEP_VALID, {16'd0, valid});
+    endtask
+
     task configure_standard();
-      for (int n = 0; n < 4; n++)
-        config_write(n, local_vteps[n]);
+      configure_local_vteps();
       config_write(5, local_invalid);
-      config_write(CFG_VTEP_VALID, 32'h0000_000f);
       // vni 2 in way 1; vni 3 in both ways, way 0 wins
       for (int v = 0; v < 5; v++) begin
         int way = (v == 2) ? 1 : 0;
@@ -1212,7 +1236,10 @@ package ovl_bench_pkg;
       bit [31:0] sum_before;
       bit [31:0] sum_after;
       int rounds = 0;
-      wait_traffic_done();
+      if (quiesce_probes)
+        wait_traffic_probing();
+      else
+        wait_traffic_done();
       forever begin
         rounds++;
         if (rounds > 100) begin
@@ -1813,6 +1840,7 @@ package ovl_bench_pkg;
       standard_start(8'h0f, 1);
       bd = vni_bds[v];
       read_engine_counts(base);
+      quiesce_probes = 1;
 
       // fillers: every way full at one row
       note("fillers: every way full at one row");
@@ -2089,9 +2117,7 @@ package ovl_bench_pkg;
       bit [47:0] source = rand_mac();
       start_run();
       // only the rows these lookups pass through
-      for (int n = 0; n < 4; n++)
-        config_write(n, local_vteps[n]);
-      config_write(CFG_VTEP_VALID, 32'h0000_000f);
+      configure_local_vteps();
       table_write(T_VNI0, vni_index(0, vnis[v]), vni_row(1, vnis[v], vni_bds[v]));
       set_service(8'h0f, 0);
       flight_margin = 48;
@@ -2175,6 +2201,54 @@ package ovl_bench_pkg;
       #0.8;
       if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
         fail($sformatf("transfer type %0d not answered with a zero-wait OKAY", trans));
+      ahb_busy = 0;
+    endtask
+
+    // a write whose address phase waits on the bus while another slave inserts wait states
+    task ahb_behind_other_slave(bit [31:0] addr, bit [31:0] data, int waits);
+      int cycles = 0;
+      while (ahb_busy)
+        @(negedge vif.hclk);
+      ahb_busy = 1;
+      @(negedge vif.hclk);
+      vif.ahb_hsel = 0;
+      vif.ahb_htrans = 2'b10;
+      vif.ahb_haddr = rand32();
+      vif.ahb_hwrite = 0;
+      @(negedge vif.hclk);
+      vif.other_slave = 1;
+      vif.other_hready = 0;
+      vif.ahb_hsel = 1;
+      vif.ahb_htrans = 2'b10;
+      vif.ahb_haddr = addr;
+      vif.ahb_hwrite = 1;
+      vif.ahb_hsize = 3'd2;
+      repeat (waits) begin
+        #0.8;
+        if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
+          fail("slave not idle while another slave holds the bus");
+        @(negedge vif.hclk);
+      end
+      vif.other_hready = 1;
+      @(negedge vif.hclk);
+      vif.other_slave = 0;
+      vif.ahb_hsel = 0;
+      vif.ahb_htrans = 2'b00;
+      vif.ahb_hwdata = data;
+      forever begin
+        #0.8;
+        if (vif.ahb_hreadyout === 1'b1) begin
+          if (vif.ahb_hresp !== 1'b0)
+            fail($sformatf("write of %h behind another slave got ERROR", addr));
+          break;
+        end
+        @(negedge vif.hclk);
+        cycles++;
+        if (cycles > 20000) begin
+          fail($sformatf("write of %h behind another slave never completed", addr));
+          break;
+        end
+      end
       ahb_busy = 0;
     endtask
 
@@ -2283,6 +2357,27 @@ package ovl_bench_pkg;
       ahb_idle_check(2'b00);
       ahb_idle_check(2'b01);
       reg_expect(A_SERVICE, 32'h0);
+
+      // a transfer taken only when another slave's wait states end
+      note("a transfer taken only when another slave's wait states end");
+      ahb_behind_other_slave(A_IRQ_ENABLE, 32'h9, 3);
+      reg_expect(A_IRQ_ENABLE, 32'h9, 32'hf);
+      ahb_behind_other_slave(A_IRQ_ENABLE, 32'h0, 1);
+      reg_expect(A_IRQ_ENABLE, 32'h0, 32'hf);
+
+      // every local vtep slot, valid and not, against descriptors to each address
+      note("every local vtep slot, valid and not");
+      set_service(8'h0f, 0);
+      for (int k = 0; k < 2; k++) begin
+        config_write(CFG_VTEP_VALID, k ? 32'h0000_5a5a : 32'h0000_a5a5);
+        wait_cycles(int'(FLIGHT_MARGIN));
+        for (int p = 0; p < 4; p++)
+          for (int n = 0; n < 16; n++)
+            push(p, 2, descriptor(rand32(), 32'h0a00_0000 + 32'((n + p) % 16 * 5 + 1), VXLAN_PORT_RESET, 24'h00abcd,
+                                  rand_mac(), rand_mac(), rand32()));
+        wait_traffic_done();
+      end
+      set_service(8'h00, 0);
 
       // table write and read in every pipe of the mask
       note("table write and read in every pipe of the mask");
@@ -2742,6 +2837,17 @@ package ovl_bench_pkg;
           fail($sformatf("LRN_DROP%0d counted %0d with learning disabled", p, value));
       end
 
+      // known sources through another vtep raise a request and through their own none, from every way
+      // and on every pipe; with learning off the tables keep their rows, so every answer is exact
+      note("known sources through another vtep and through their own, learning off");
+      for (int p = 0; p < PIPES; p++)
+        for (int v = 0; v < 5; v++)
+          for (int h = 0; h < hosts_per_bd[v]; h++) begin
+            push(p, 2, good_descriptor(v, host_macs[v][(h + 1) % hosts_per_bd[v]], host_macs[v][h], remotes[(h + 1) % 6]));
+            push(p, 2, good_descriptor(v, host_macs[v][(h + 1) % hosts_per_bd[v]], host_macs[v][h], host_vteps[v][h]));
+          end
+      wait_traffic_done();
+
       // a pipe leaves service and returns in mid-traffic
       note("a pipe leaves service and returns in mid-traffic");
       traffic_kind = TRAFFIC_HOSTS;
@@ -2815,6 +2921,8 @@ package ovl_bench_pkg;
       end while ((value[15:8] & tested) != tested && polls < 400);
       if ((value[15:8] & tested) != tested)
         fail($sformatf("pipes %b never rejoined the mask after their bist (STATUS %h)", tested, value));
+      // a table write as the sweep begins, while the pending shadows are being written
+      table_write(T_GROUP, 1, image[0].read(T_GROUP, 1));
       check_waiting_macs(8'h8b);
 
       // the restore sweep ends with the in-service message
@@ -2847,11 +2955,22 @@ package ovl_bench_pkg;
         if (tested[p] || p == 7)
           check_pipe_counters(p);
 
-      // every pipe out of service: bist of all pipes, tables empty after it
-      note("every pipe out of service: bist of all pipes, tables empty after it");
+      // every pipe out of service: bist of pipes 1 to 7, then of pipe 0 once their restore sweep has
+      // started, which stops it; every table is empty after the sweep that follows
+      note("every pipe out of service: bist of pipes 1 to 7, then of pipe 0 during their sweep");
       set_service(8'h00, 1);
       reg_write(A_IRQ_STATUS, 32'hf);
-      reg_write(A_MBIST_START, 32'hff);
+      reg_write(A_MBIST_START, 32'hfe);
+      mask_model = 8'h01;
+      polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_STATUS, value);
+        polls++;
+      end while (value[15:9] != 7'h7f && polls < 1000);
+      if (value[15:9] != 7'h7f)
+        fail($sformatf("pipes 1 to 7 never rejoined the mask after their bist (STATUS %h)", value));
+      reg_write(A_MBIST_START, 32'h01);
       mask_model = '0;
       polls = 0;
       do begin
@@ -2983,12 +3102,15 @@ package ovl_bench_pkg;
       vif.ahb_hburst = 3'd0;
       vif.ahb_hprot = 4'b0011;
       vif.ahb_hwdata = '0;
+      vif.other_slave = 0;
+      vif.other_hready = 1;
       vif.scan_en = 0;
       vif.test_mode = 0;
       vif.scan_in = '0;
       vif.core_rst_n = 0;
       vif.hresetn = 0;
       probing = 0;
+      quiesce_probes = 0;
       probe_count = 0;
       probe_pipe = 0;
       unjudged = '0;

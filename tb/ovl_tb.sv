@@ -14,6 +14,7 @@ module ovl_tb;
   wire [63:0] res_data [PIPES];
   wire [31:0] ahb_hrdata;
   wire ahb_hreadyout;
+  wire ahb_hready;
   wire ahb_hresp;
   wire ahb_irq;
   wire vdd_sw_req;
@@ -22,6 +23,9 @@ module ovl_tb;
   int period_ps;
   real core_high_ns;
   real core_low_ns;
+
+  // the bus ready comes from another slave while that slave has the data phase
+  assign ahb_hready = (bus.other_slave === 1'b1) ? bus.other_hready : ahb_hreadyout;
 
   ovl_top dut (
     .core_clk(bus.core_clk),
@@ -68,7 +72,7 @@ module ovl_tb;
     .ahb_hburst(bus.ahb_hburst),
     .ahb_hprot(bus.ahb_hprot),
     .ahb_hwdata(bus.ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),

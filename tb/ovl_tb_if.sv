@@ -16,6 +16,8 @@ interface ovl_tb_if;
   logic [2:0] ahb_hburst;
   logic [3:0] ahb_hprot;
   logic [31:0] ahb_hwdata;
+  logic other_slave;
+  logic other_hready;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
