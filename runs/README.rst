@@ -17,4 +17,9 @@ Run                                           Stage     WNS (ns) TNS (ns) Hold (
 `ovl_pipe six MAC ways <mac_ways.rst>`_       placement +0.091   0.000    n/a       n/a      n/a 2,746
 `ovl_pipe route <ovl_pipe_route.rst>`_        routed    +0.038   0.000    +0.010    0        0   3,137
 `ovl_pipe sign-off 1 <ovl_pipe_signoff.rst>`_ sign-off  +0.044   0.000    +0.010    0        0   3,137
+`ovl_top grid <ovl_top_grid.rst>`_            tree      -0.099   -3.097   +0.003    n/a      n/a 5,354
+`ovl_top route <ovl_top_route.rst>`_          routed    +0.002   0.000    +0.009    0        0   5,935
+`ovl_pipe sign-off 2 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_pipe sign-off 3 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_top sign-off 1 <ovl_top_signoff.rst>`_  sign-off  +0.015   0.000    +0.009    0        n/a 5,935
 ============================================= ========= ======== ======== ========= ======== === ===============

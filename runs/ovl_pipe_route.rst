@@ -19,7 +19,7 @@ to 34 ps after the registers at SS, which the read-to-compare paths can afford a
 hold at the SRAM inputs.
 
 The first detailed route left six spacing markers on M4, one at each corner where a table SRAM
-met the top of a MAC way (``runs/mac_ways.rst``). The table row now stands 2.16 um higher, and the
+met the top of a MAC way (run record "ovl_pipe: six MAC ways"). The table row now stands 2.16 um higher, and the
 route ends with no marker.
 
 The drop on the partition's grid, fed at its M6 pins, was read with the router's own analysis at
@@ -68,5 +68,5 @@ ways' address pins (stage 3)::
     u_mac.g_way[3].u_sram.u_mem/addr_in[5] (fakeram_256x128) 1208.13 1159.84   48.29 (MET)
 
 Every timing figure rests on SRAM views that are typical only, under a 10% derate, so they are
-estimates. The flow's own slew count does not see nets under case analysis, which the sign-off
-run then found (``runs/ovl_pipe_signoff.rst``).
+estimates. The flow's own slew count did not see nets under case analysis, which the first whole sign-off
+then found (run record "ovl_pipe: whole sign-off").

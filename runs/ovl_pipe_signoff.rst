@@ -1,10 +1,12 @@
 ovl_pipe: whole sign-off
 ========================
 
-The first whole sign-off ran on the routed partition of ``runs/ovl_pipe_route.rst``. The layout
+The first whole sign-off ran on the routed partition of the run record "ovl_pipe: clock tree, routing
+and GDS". The layout
 checks (placement, grid, macros, routing, drc, lvs) passed, and so did equivalence, the RTL
 comparison, crossings, the constraints and setup and hold at every corner of both modes, with
-+44 ps of setup and +9.6 ps of hold. It failed on three faults of the partition's own.
++44 ps of setup and +9.6 ps of hold. It failed on two faults of the partition's own and on a
+missing record.
 
 The electrical check found 126 pins over the 320 ps slew limit at SS, all on the scan enable's
 nets, the worst at 594 ps::
@@ -24,11 +26,33 @@ that reason.
 
 The record check needs a row in ``runs/signoff.csv``, written by a run with ``--record``.
 
-The bench, coverage, mutants, gatesim, power, ir and goals checks could not run, because the
-bench did not build: the design description lists the testbench's files without its interface and
-bench package. With those two files added, in a copy outside the project, the bench built but each
-of its runs failed (``pipe 0 gave no result for a descriptor it must accept``), and the workload
-failed on the final netlist as well, so sign-off could give no power and no drop.
+The bench, coverage, mutants, gatesim, power, ir and goals checks could not run in the first
+whole run, because the design description then listed the testbench's files without its interface
+and bench package.
+
+The second whole run, on the layout rebuilt from the clock tree with the scan enable's trees and
+with ``--record``, passed 25 checks, with the bench, coverage, mutants and goals now running
+(530.22 lookups per us, a latency of 12 cycles). It failed three:
+
+- power and ir stopped on the configuration, since ``power.macro_mw`` takes only additions above
+  zero and the first values took power back from the smaller SRAMs (see below). With only the MAC
+  ways' addition, ``--only power,ir`` passed: 45.99 mW on the workload at TT, and a drop of 0.155%
+  on both rails, at the endpoint SRAM u_endpoint.g_way[1].
+- gatesim failed on all 18 netlist runs, for faults outside the partition. From an all-ones start
+  every test but ahb stops at the table control's single_owner assertion, which is on before reset
+  has acted, and the ahb test fails on both netlists from random starts too::
+
+      fail synth/test=workload fails from ones: %Error: ovl_engine_schedule.sv:38: Assertion failed in ovl_tb.dut.u_table_ctrl.u_schedule.single_owner
+      fail final/test=ahb fails from seed1, seed2, seed3, ones: BENCH FAIL (12 errors), after: cycle 3165: error responses: unmapped, not a word, not aligned
+
+  Both faults went to their owners, and a pending row stood for them.
+
+The third whole run followed a change of the RTL's assertions (each now waits until reset has been
+seen), which make answered with a new synthesis and layout. Both came out with the same cells,
+area and slacks as before. Every check passed but gatesim, whose 18 netlist runs all passed now,
+so that it failed only on the pending row that no longer covered anything. The row was removed.
+Power read 46.04 mW and the drop 0.155%. Coverage reached 99.0% of lines and 98.1% of branches, and
+the bench caught 90% of both sets of mutants.
 
 =========================== ==================== ====================
 Check                       First layout         Second layout
@@ -37,8 +61,12 @@ electrical                  126 pins over slew   pass
 structure                   40 unread inputs     pass
 slack, setup at SS          +0.044 ns            +0.042 ns
 slack, hold at FF           +0.010 ns            +0.009 ns
+clock latency at SS         n/a                  295 ps
 clock skew, port skew       n/a                  34 ps, 26 ps
 clock slew at TT            n/a                  28 ps
+drc, lvs, routing           pass                 pass
+power, ir                   could not run        46.04 mW, 0.155%
+gatesim                     could not run        18 of 18 runs pass (third run)
 =========================== ==================== ====================
 
 SRAM power
@@ -48,17 +76,20 @@ The specification counts each 256x128 at 4 mW and each other SRAM at 2 mW at one
 scaled to its access rate. A MAC way is read in both slots of every descriptor, so at full rate it
 is read every cycle (4.0 mW). The VNI, endpoint, group and member SRAMs are read once a descriptor,
 every other cycle (1.0 mW). Every fakeram view gives 1.345 pJ on each clock edge, which is
-2 x 1.345 pJ x 1.0604 GHz = 2.85 mW, and 0.129 mW of leakage, about 2.99 mW in all at the
-workload, whether the SRAM is read or not. ``power.macro_mw`` therefore adds +1.01 mW to each MAC
-way and -1.99 mW to each other SRAM, which takes back what the views give beyond the estimate.
+2 x 1.345 pJ x 1.0604 GHz = 2.85 mW, and 0.129 mW of leakage, 2.98 to 2.99 mW in all on the
+workload whether the SRAM is read or not (sign-off's power report). ``power.macro_mw`` adds
+4.0 - 2.99 = 1.01 mW to each MAC way, which then stands at 4.00 mW. The other SRAMs' views
+already give more than their 1.0 mW, and sign-off refuses a negative addition, so they get nothing
+and stand 1.99 mW over the estimate each, 11.9 mW in all, which makes the drop a little pessimistic.
 
 Drop
 ----
 
-With sign-off's workload unable to run, the drop was estimated by the router's grid analysis
-(``make ir-ovl_pipe``): logic at an activity of 0.2 at the typical corner, each SRAM at the figure
-above, 46.4 mW in all, fed at the partition's M6 pins. The worst drop is 0.26% on VDD and 0.27% on
-VSS, against the partition's 0.4% share.
+Before the workload ran, the drop was estimated by the router's grid analysis (``make
+ir-ovl_pipe``): logic at an activity of 0.2 at the typical corner, each SRAM at its estimate,
+46.4 mW in all, fed at the partition's M6 pins. That gave 0.26% on VDD and 0.27% on VSS. Sign-off,
+on the workload's activity at 45.99 mW, reads 0.155% on both rails against the partition's 0.4%
+share, worst at the endpoint SRAM in the middle of the table row.
 
 ECO stage
 ---------
@@ -68,5 +99,6 @@ once on a copy with a hold margin of 15 ps in place of 5 ps: hold repair added 1
 153 endpoints, 2,859 nets were routed again, and the router ended with no marker, with hold at FF
 from +9.5 to +17.5 ps and setup at SS unchanged at +35.2 ps.
 
-Not checked: power, drop and the functional checks in sign-off, for the reason above, and timing
-against SRAM views other than typical.
+Not checked: gatesim of the partition apart from the top's faults, since every netlist run stops
+on them first, and timing against SRAM views other than typical. Power and drop rest on the SRAMs'
+estimates, so they are estimates too.

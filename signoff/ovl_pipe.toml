@@ -131,12 +131,8 @@ load_ff = 10
 
 # SRAM power net of what Liberty gives. Each fakeram view gives 2.99 mW at the workload: 2.85 mW on
 # its clock pin (1.345 pJ an edge, two edges a cycle at 1.0604 GHz), 0.13 mW leakage and a few uW on
-# its inputs. A MAC way is read every cycle at full rate: 4 mW x 1 = 4.0 mW, so 4.0 - 2.99 = +1.01.
-# The other SRAMs are read every other cycle: 2 mW x 0.5 = 1.0 mW, so 1.0 - 2.99 = -1.99, which
-# takes back what the clock pin's energy gives beyond the estimate.
+# its inputs. A MAC way is read every cycle at full rate: 4 mW x 1 = 4.0 mW, so 4.0 - 2.99 = 1.01.
+# The other SRAMs are read every other cycle: 2 mW x 0.5 = 1.0 mW, which their views already exceed,
+# so they get nothing and stand at 2.99 mW each, 1.99 mW over the estimate.
 [power]
 macro_mw.fakeram_256x128 = 1.01
-macro_mw.fakeram7_256x34 = -1.99
-macro_mw.fakeram7_128x64 = -1.99
-macro_mw.fakeram7_256x32 = -1.99
-macro_mw.fakeram_256x64 = -1.99

@@ -1,0 +1,75 @@
+ovl_top: sign-off
+=================
+
+The top was signed off on the routed and trimmed layout of its route record, with the partition's
+final views and GDS. Two runs decided what follows.
+
+The first whole run was stopped after 42 minutes. Its DRC cuts the die into 566 windows of the
+deck, a fifth of those on the die, and took about three minutes for each on six workers, so the
+whole deck would have needed nearly five hours. Before it was stopped, 17 checks had passed,
+among them slack, electrical, grid, routing, LVS, equivalence and the RTL check, and two failed:
+
+::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 28 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[12], ...
+    FAIL  crossings    4 of 5 items passed
+            fail unlisted/func: 118 crossings with no [[crossing]] entry: u_ahb_bridge.ack (core_clk) to u_ahb_slave.u_ack_sync.meta (hclk), ...
+
+The slave decodes only HADDR[11:0] and HTRANS[1], so the remaining AHB inputs are listed as unread
+with that reason. The AHB crossings were listed by scheme: the request, the acknowledge, the core's
+ready flag and the interrupt as synchronizers, and the address, data and flush held across the
+handshake as qualified. Both checks pass in the second run.
+
+In the 48 windows that the deck finished, all markers but 85 lie in rules that stock blocks break
+too. The others are GCUT.AUX.1 (38, inside placed cells such as SDFHx1 and OR5x1), M4.W.5 (32,
+short M4 jogs at cell pins), V1.M2.EN.2 (11), M6.W.5 (2) and one each of M2.A.1, M2.S.2 and
+M2.S.6, none of them in the grid. The router's own checker finds none of these, since the
+technology LEF does not state them.
+
+The second run took the rebuilt layout and every check but DRC and those of the testbench
+(bench, coverage, mutants, gatesim), which another run covers. Structure and crossings pass with
+the new entries, and so do lock, rebuilt, size, placement, grid, parasitics, electrical, slack
+(both modes at both corners), corners, macros, LVS, the RTL check, routing and equivalence. On
+the sign-off's own extraction the worst setup slack is +0.015 ns at SS, into the broadcast trunk's
+first stage (``u_table_ctrl.u_broadcast.stage_data[0]``), and the worst hold slack +0.009 ns at FF.
+
+The first power run gave the top 16.34 mW at the workload and each partition nothing, since the
+partition's timing views carry no power and its own whole run had not reached a power figure. Its
+drop on VDD was 1.20 %, all of it in the south strip, where the hold buffers of the results of
+pipe 6 crowd the rails fed over the south row by the VDD lines of M9::
+
+    hold12907  VDD  M1  417.6090  7.8300  0.691613
+
+Each partition now counts at the 45.99 mW of its own power run.
+With that, the top's power at the workload is 384.29 mW (16.34 mW of its own cells and 8 x 45.99
+mW), and the drop on the bump sources is:
+
+======== ============== ============== ===========================
+Rail     Sign-off drop  Early estimate Worst place
+======== ============== ============== ===========================
+VDD      1.99 %         1.11 %         ``u_pipe1`` (255.9, 311.4)
+VDD_SW   2.29 %         1.33 %         ``u_pipe5`` (255.9, 90.9)
+VSS      1.88 %         1.21 %         ``u_pipe4`` (84.1, 91.3)
+======== ============== ============== ===========================
+
+::
+
+    FAIL  ir           2 of 3 items passed, 1284 s
+            fail drop/VDD_SW: 2.2874 % (at most 2), 16 mV at u_pipe5 (255.906, 90.903)
+
+The sign-off draws each partition's whole 46 mW at one node of the instance, where the early
+analysis spread it over the partition's supply pins; the worst places are those nodes, near the
+middle of each partition. Under that model the top's share of 2.0 % is missed on VDD_SW by 0.29
+points. M7 straps at half the pitch over the partitions, which give each partition row twice the
+vias onto its M6 pins, are the next change to try; drawing the partitions' current as their own
+layouts place it is the other open point.
+
+Still open after these runs: the timing audit of the second run (clocks, sdc, constrained and
+exceptions), which had checked 807 of about 2,700 ports after half an hour and was left running, DRC to
+the end, the checks of the testbench, and levels, which fails because the partition's GDS has been
+rebuilt since and no run of its own has judged it yet::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ovl_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+
