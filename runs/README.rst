@@ -21,5 +21,6 @@ Run                                           Stage     WNS (ns) TNS (ns) Hold (
 `ovl_top route <ovl_top_route.rst>`_          routed    +0.002   0.000    +0.009    0        0   5,935
 `ovl_pipe sign-off 2 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
 `ovl_pipe sign-off 3 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_pipe sign-off 4 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
 `ovl_top sign-off 1 <ovl_top_signoff.rst>`_  sign-off  +0.015   0.000    +0.009    0        n/a 5,935
 ============================================= ========= ======== ======== ========= ======== === ===============

@@ -50,8 +50,11 @@ with ``--record``, passed 25 checks, with the bench, coverage, mutants and goals
 The third whole run followed a change of the RTL's assertions (each now waits until reset has been
 seen), which make answered with a new synthesis and layout. Both came out with the same cells,
 area and slacks as before. Every check passed but gatesim, whose 18 netlist runs all passed now,
-so that it failed only on the pending row that no longer covered anything. The row was removed.
-Power read 46.04 mW and the drop 0.155%. Coverage reached 99.0% of lines and 98.1% of branches, and
+so that it failed only on the pending row that no longer covered anything. The row was removed,
+and the fourth whole run, on the same layout and configuration, ended ``SIGNOFF PASS ovl_pipe: 29
+passed`` (frozen, antenna, rebuilt, levels and faults do not apply to the partition).
+Power read 46.04 mW (46.13 mW in the fourth run, on the bench as it then stood) and the drop
+0.155%. Coverage reached 99.0% of lines and 98.1% of branches, and
 the bench caught 90% of both sets of mutants.
 
 =========================== ==================== ====================
