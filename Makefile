@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -332,7 +332,14 @@ bumps-ovl_top: signoff/ovl_top.bumps.toml
 upf-ovl_top: $(TOP)/upf.ok
 pictures-ovl_top: $(TOP)/final/ovl_top.png $(TOP)/6_grt.congestion.png
 ovl_top: cts-ovl_top ir-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top upf-ovl_top pictures-ovl_top
-all: ovl_top
+all: gds-ovl_pipe views-ovl_pipe ovl_top
+
+# both levels to GDS, the sign-off command on each in turn, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-ovl_pipe
+	$(MAKE) --no-print-directory signoff-ovl_top
+	$(MAKE) --no-print-directory checks
 
 # the whole sign-off of the top, after the partition's; one whole sign-off at a time on the machine
 signoff-ovl_top: $(TOP)/final/ovl_top.def $(TOP)/final/ovl_top.gds signoff/ovl_top.bumps.toml $(TOP)/synth/ovl_top.v
