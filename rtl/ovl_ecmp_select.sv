@@ -142,6 +142,7 @@ module ovl_ecmp_select
     end
   end
 
-  offset_below_count: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (offset_load && count != '0) -> offset < count);
+  // only a descriptor that read its group row has a count; others carry whatever the register holds
+  offset_below_count: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (offset_load && $past(group_read, 2) && count != '0) -> offset < count);
 
 endmodule
