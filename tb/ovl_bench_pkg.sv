@@ -2365,15 +2365,20 @@ package ovl_bench_pkg;
       ahb_behind_other_slave(A_IRQ_ENABLE, 32'h0, 1);
       reg_expect(A_IRQ_ENABLE, 32'h0, 32'hf);
 
-      // every local vtep slot, valid and not, against descriptors to each address
-      note("every local vtep slot, valid and not");
+      // every local vtep slot, valid and not, against descriptors to each address, with the ports
+      // moved away from their reset values and back
+      note("every local vtep slot, valid and not, and both ports");
       set_service(8'h0f, 0);
       for (int k = 0; k < 2; k++) begin
+        bit [15:0] ports [3];
         config_write(CFG_VTEP_VALID, k ? 32'h0000_5a5a : 32'h0000_a5a5);
+        config_write(CFG_VXLAN_PORT, k ? 32'(VXLAN_PORT_RESET) : 32'd4800);
+        config_write(CFG_GENEVE_PORT, k ? 32'(GENEVE_PORT_RESET) : 32'd6100);
+        ports = k ? '{VXLAN_PORT_RESET, GENEVE_PORT_RESET, 16'd4800} : '{16'd4800, 16'd6100, VXLAN_PORT_RESET};
         wait_cycles(int'(FLIGHT_MARGIN));
         for (int p = 0; p < 4; p++)
-          for (int n = 0; n < 16; n++)
-            push(p, 2, descriptor(rand32(), 32'h0a00_0000 + 32'((n + p) % 16 * 5 + 1), VXLAN_PORT_RESET, 24'h00abcd,
+          for (int n = 0; n < 24; n++)
+            push(p, 2, descriptor(rand32(), 32'h0a00_0000 + 32'((n + p) % 16 * 5 + 1), ports[(n + k) % 3], 24'h00abcd,
                                   rand_mac(), rand_mac(), rand32()));
         wait_traffic_done();
       end
