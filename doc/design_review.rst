@@ -9,10 +9,10 @@ the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Ben
 the specification (Verification), and run records are named by their titles. A row is closed when
 its run passes.
 
-The bench runs passed on the RTL in both simulators when last run, and the runs of Protocol models
-pass. Sign-off's checks of the bench on the netlists, of coverage and of mutants have not passed
-yet. The scan shift simulation, the off-state simulation, flat timing and the drop at the workload's
-activity have not been run, so the rows that rest on them are still open.
+The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
+partition's whole sign-off passes. The scan shift and off-state simulations pass, and flat timing
+and the top's drop on VDD_SW fail (Novarupta-OVL design checks), so the rows that rest on them
+are still open.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,8 @@ activity have not been run, so the rows that rest on them are still open.
        request.
      - While ``test_mode`` is 1, gates after the register bits hold the clamps open and
        ``vdd_sw_req`` high, with case analysis in shift (Power domains and sequencing).
-     - scan shift simulation at both levels (not run yet), and bench run ahb, which checks that
-       ``test_mode`` holds ``vdd_sw_req`` high
+     - scan shift simulation through every chain at both levels (passes), and bench run ahb, which
+       checks that ``test_mode`` holds ``vdd_sw_req`` high
    * - R5
      - serious
      - ``hresetn`` alone during a slow table access lets the old acknowledge complete the first new
@@ -81,7 +81,8 @@ activity have not been run, so the rows that rest on them are still open.
      - Partition pins get 0.45 ns in and 0.57 ns out, leaving 0.07 ns and 0.10 ns to the top
        (Budgets).
      - run record "ovl_pipe: whole sign-off" (the partition meets its 0.45 and 0.57 ns budgets at
-       every corner); sign-off timing of the top and flat timing at SS and FF not run yet
+       every corner); run record "ovl_top: sign-off" (slack passes with the partition's views); flat
+       timing fails on the scan hops between partitions, not on these ports
    * - R8
      - moderate
      - With (M, V1) pending and its final write issued, a request (M, V2) merges and the entry
@@ -113,8 +114,9 @@ activity have not been run, so the rows that rest on them are still open.
      - The top tree reaches each partition clock pin early by its insertion delay, so registers on
        both sides are within 15 ps, and spine ports have hold budgets (Clocking, Budgets).
      - run record "ovl_top: clock tree, routing and GDS" (Clock tree), where the alignment after
-       routing is 26.9 ps at SS and 25.9 ps at FF and misses the 15 ps rule; flat timing at SS and
-       FF not run yet. Open.
+       routing is 26.9 ps at SS and 25.9 ps at FF; after the trim of run record "ovl_top: sign-off"
+       12.8 ps and 18.1 ps, and 24.0 ps and 26.2 ps pair by pair in flat timing. Hold passes flat at
+       FF (+9.2 ps). Open.
    * - R12
      - moderate
      - A bump for each rail at every other site only roughly doubles the drop, and adding 4 or 2 mW
@@ -123,7 +125,8 @@ activity have not been run, so the rows that rest on them are still open.
        added net of Liberty, and an early IR check of the top grid (Power grid).
      - estimates in run records "ovl_top: power grid, bumps and early drop" (1.17%, 1.33% and
        1.23% against 2.0%) and "ovl_pipe: whole sign-off" (Drop, 0.26% and 0.27% against 0.4%);
-       sign-off's drop at the workload's activity, with maps, not run yet
+       sign-off's drop at the workload's activity: partition 0.155% (passes), top VDD 1.99%,
+       VDD_SW 2.29% (fails), VSS 1.88% (run record "ovl_top: sign-off"). Open.
    * - R13
      - moderate
      - With synchronous resets and the partition clock gated while off, a pipe reset could be
@@ -172,7 +175,7 @@ activity have not been run, so the rows that rest on them are still open.
        hangs.
      - The clamp register resets to clamped, checks start after reset, and BIST starts only on
        powered pipes (Power domains and sequencing, Test).
-     - off-state simulation (not run yet), and bench runs mbist and ahb (refused starts)
+     - off-state simulation (passes), and bench runs mbist and ahb (refused starts)
    * - S1
      - serious
      - A MAC seen from two VTEPs in turn sets its redo flag again after each write, so the insert
@@ -201,7 +204,8 @@ activity have not been run, so the rows that rest on them are still open.
        so the budgets of the two levels need not add up.
      - Port budgets at both levels count from the mean clock arrival at the registers, which holds
        across the levels only with the 15 ps alignment, checked flat (Clocking).
-     - flat timing at SS and FF (not run yet). Open.
+     - flat timing at SS and FF (fails on the partition-to-partition scan hops and on the 15 ps
+       alignment). Open.
    * - S5
      - serious
      - Power-down step 1 ends on full credit counters, which says nothing of the lookup pipeline, so

@@ -228,7 +228,9 @@ cannot see this, so flat timing across the hierarchy at SS and FF checks it.
 As built, routing adds skew that the tree could not foresee. After routing and a trim of the
 threshold flavours of the clock cells, the registers on the two sides of the spine ports are 26.9 ps
 apart at SS and 25.9 ps at FF (run record "ovl_top: clock tree, routing and GDS", Clock tree), so
-the 15 ps rule is missed. Flat timing has not been run yet.
+the 15 ps rule is missed. A later trim gives 12.8 ps at SS and 18.1 ps at FF (run record
+"ovl_top: sign-off"), and the flat timing check, which pairs the registers port by port, reads
+24.0 ps at SS and 26.2 ps at FF (Novarupta-OVL design checks), so the rule is still missed.
 
 ``hclk`` clocks only the AHB slave, and its tree is local to the west end of the spine. Signals
 between ``hclk`` and ``core_clk`` are limited to the request and acknowledge of the handshake, each
@@ -680,7 +682,8 @@ no unknown passes a clamp and pipes 0 to 3 match the reference model, and flat t
 hierarchy at SS and FF. A check on the placed design holds it to the floorplan and scan targets of
 this document.
 
-The testbench runs passed on the RTL in both simulators when last run. Sign-off's own checks of the
-bench on the netlists, of coverage and of mutants have not passed yet, and the scan shift
-simulation, the off-state simulation and flat timing have not been run. The design is not signed
-off, and each miss is listed in ``signoff/pending``.
+The testbench runs pass on the RTL in both simulators. The partition's whole sign-off passes,
+gate simulation, coverage and mutants included (run record "ovl_pipe: whole sign-off"). At the top,
+coverage and mutants pass and the scan shift, unknown and off-state simulations pass, while flat
+timing fails (Novarupta-OVL design checks). The top is not signed off, and each miss is listed in
+``signoff/pending``.
