@@ -54,8 +54,9 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # The chains run from each partition's scan output to the next partition's scan input. In this
 # mode scan_en holds every scan flop on its D input, so nothing is captured from these hops; the
-# shift mode times them at the tester's clock.
-set_false_path -through [get_pins {u_pipe*/scan_out[*]}] -to [get_pins {u_pipe*/scan_in[*]}]
+# shift mode times them at the tester's clock. Both pins are named as -through points, so that the
+# exception also holds where the partitions are read as netlists.
+set_false_path -through [get_pins {u_pipe*/scan_out[*]}] -through [get_pins {u_pipe*/scan_in[*]}]
 
 # scan, chain 4 on the fabric clock
 set_input_delay {*}$fabric_outside -max 900 [get_ports {scan_in[4]}]
