@@ -130,14 +130,24 @@ if {$mode eq "func"} {
   lappend lines [format "%s %s: %d spine ports, worst alignment %.1f ps at %s" $mode $corner $ports $worst $worst_port]
 }
 
-# The top's exception on the scan hops between partitions ends at their scan_in pins, which bind
-# only where the partition is a timing view. For information, the worst setup slack is given again
-# with those hops set false through both pins, which also holds in a flat netlist.
+# The func exception on the scan hops between partitions rests on scan_en holding every scan flop
+# on its D input, so the SE pin of each scan flop and clock gate must carry the mode's constant 0.
 if {$mode eq "func"} {
-  set_false_path -through [get_pins u_pipe*/scan_out[*]] -through [get_pins u_pipe*/scan_in[*]]
-  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  dict set figures setup_wns_without_scan_hops_ps [format %.1f $wns]
-  lappend lines [format "%s %s setup without the scan hops between partitions (information): WNS %.1f ps" $mode $corner $wns]
+  set held 0
+  set free {}
+  foreach cell [get_cells -hierarchical *] {
+    if {![string match {SDFH*} [get_property $cell ref_name]] && ![string match {ICG*} [get_property $cell ref_name]]} continue
+    set pin [get_pins [get_full_name $cell]/SE]
+    if {[sta::pin_sim_logic_value $pin] eq "0"} {
+      incr held
+    } else {
+      lappend free [get_full_name $pin]
+    }
+  }
+  dict set figures scan_enable_held $held
+  dict set figures scan_enable_free [llength $free]
+  lappend lines [format "%s %s: SE held at 0 on %d scan flops and clock gates, free on %d%s" $mode $corner \
+    $held [llength $free] [expr {[llength $free] ? " (first: [lindex $free 0])" : ""}]]
 }
 
 set file [open $out.figures w]

@@ -101,6 +101,11 @@ def judge_flat(args):
                 raise ValueError(f"{session}: no spine alignment")
             if float(figures["spine_alignment_ps"]) > ALIGNMENT_LIMIT_PS:
                 failures.append(f"{session} spine alignment {figures['spine_alignment_ps']} ps")
+            for key in ("scan_enable_held", "scan_enable_free"):
+                if key not in figures:
+                    raise ValueError(f"{session}: no {key}")
+            if int(figures["scan_enable_held"]) == 0 or int(figures["scan_enable_free"]) > 0:
+                failures.append(f"{session} scan enable free on {figures['scan_enable_free']} scan flops and clock gates")
     worst = {kind: min(float(v) for s, k, v in rows if k == f"{kind}_wns_ps") for kind in ("setup", "hold")}
     return rows, failures, f"worst setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps"
 

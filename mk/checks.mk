@@ -139,8 +139,10 @@ checks-selftest:
 	@mkdir -p $(SELFTEST)
 	@sed -f tests/cases/scan_open_chain.sed $(CHECK_PIPE_NETLIST) > $(SELFTEST)/ovl_pipe_open_chain.v
 	@sed -f tests/cases/function_unknown_ready.sed $(CHECK_TOP_NETLIST) > $(SELFTEST)/ovl_top_unknown_ready.v
+	@sed -f tests/cases/flat_scan_enable.sed $(CHECK_TOP_NETLIST) > $(SELFTEST)/ovl_top_scan_enable.v
 	$(call expect_fail,scan,checks-scan CHECK_PIPE_NETLIST=$(SELFTEST)/ovl_pipe_open_chain.v,FAIL scan: ovl_pipe)
 	$(call expect_fail,function,checks-function CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_unknown_ready.v,ahb_hreadyout)
 	$(call expect_fail,offstate,checks-offstate CHECK_RAIL=+rail_off_early,unknown control outputs)
 	$(call expect_fail,flat,checks-flat CHECK_TOP_SPEF=$(SELFTEST)/absent.spef,FAIL flat: missing)
+	$(call expect_fail,flat_scan_enable,checks-flat CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_scan_enable.v,scan enable free on 1 )
 	$(call expect_fail,targets,checks-targets CHECK_TOP_DEF=tests/cases/targets_keep_out.def,keep_out_signal_shapes_M1_M6  1 )
