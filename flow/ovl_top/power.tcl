@@ -128,6 +128,23 @@ for {set x [expr {$core_x0 + $m7_offset}]} {$x + 2 * $m7_width + $m7_spacing < $
   strap VSS M7 $xg $core_y0 [expr {$xg + $m7_width}] $core_y1
 }
 
+# M7 pairs in between over the partitions, so that each M6 supply pin of a partition meets a via
+# pair every 5.4 um and a partition's current spreads over twice the vias
+foreach inst $pipes {
+  set box [$inst getBBox]
+  set px0 [expr {[um [$box xMin]] + $macro_halo}]
+  set px1 [expr {[um [$box xMax]] - $macro_halo}]
+  set py0 [um [$box yMin]]
+  set py1 [um [$box yMax]]
+  set power [expr {[string match {u_pipe[4-7]} [$inst getName]] ? "VDD_SW" : "VDD"}]
+  for {set x [expr {$core_x0 + $m7_offset + $m7_pitch / 2}]} {$x + 2 * $m7_width + $m7_spacing < $core_x1} {set x [expr {$x + $m7_pitch}]} {
+    set xg [expr {$x + $m7_width + $m7_spacing}]
+    if {$x < $px0 || $xg + $m7_width > $px1} continue
+    strap $power M7 $x $py0 [expr {$x + $m7_width}] $py1
+    strap VSS M7 $xg $py0 [expr {$xg + $m7_width}] $py1
+  }
+}
+
 # M8 pairs within each band
 foreach band $bands {
   lassign $band y0 y1 power kind
