@@ -191,6 +191,26 @@ foreach pipe $pipes {
   puts $out $line
   puts "trim: $line"
 }
+
+# Setup that the router's wires left short at the slow corner is closed by threshold flavours
+# alone. They share footprints and pins, so no cell moves and the routing stands.
+set cells_before [llength [$block getInsts]]
+set footprint_before [tcl::mathop::+ {*}[lmap inst [$block getInsts] { [$inst getMaster] getWidth }]]
+set setup_before [worst_slack -max -corner slow]
+
+# the margin covers the difference between the router's extraction and sign-off's
+set trim_setup_margin 10
+if {$setup_before < $trim_setup_margin} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin $trim_setup_margin
+}
+set footprint_after [tcl::mathop::+ {*}[lmap inst [$block getInsts] { [$inst getMaster] getWidth }]]
+if {[llength [$block getInsts]] != $cells_before || $footprint_after != $footprint_before} {
+  error "setup repair changed cells or footprints"
+}
+set line [format "setup at the slow corner %.1f ps before flavour repair, %.1f ps after; hold at the fast corner %.1f ps" \
+  $setup_before [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts $out $line
+puts "trim: $line"
 close $out
 
 source $::env(FLOW_COMMON)/report.tcl
