@@ -212,9 +212,10 @@ views-ovl_pipe: $(PIPE)/views/ovl_pipe.lef $(PIPE)/views/ovl_pipe_SS.lib $(PIPE)
 # The whole sign-off of the partition takes up to 36 GB, so it waits for no other whole run but
 # refuses to start beside one. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 signoff-ovl_pipe: $(PIPE)/final/ovl_pipe.def $(PIPE)/final/ovl_pipe.gds $(BUILD)/ovl_pipe/synth/ovl_pipe.v
 	@if pgrep -f 'signoff [r]un .*_full' > /dev/null; then echo "another whole sign-off is running"; exit 1; fi
-	signoff run signoff/ovl_pipe.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ovl_pipe_full
+	signoff run signoff/ovl_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ovl_pipe_full
 
 # top back end: power grid and bumps in the floorplan, clock tree, early drop of the grid, global
 # and detailed routing, GDS with the partitions, bump sources for sign-off
@@ -343,7 +344,7 @@ signoff:
 
 # the whole sign-off of the top, after the partition's; one whole sign-off at a time on the machine
 signoff-ovl_top: $(TOP)/final/ovl_top.def $(TOP)/final/ovl_top.gds signoff/ovl_top.bumps.toml $(TOP)/synth/ovl_top.v
-	signoff run signoff/ovl_top.toml -j 8 --out $(BUILD)/signoff/ovl_top_full
+	signoff run signoff/ovl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ovl_top_full
 
 .PHONY: place
 place: place-ovl_pipe
