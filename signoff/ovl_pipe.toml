@@ -136,3 +136,14 @@ load_ff = 10
 # so they get nothing and stand at 2.99 mW each, 1.99 mW over the estimate.
 [power]
 macro_mw.fakeram_256x128 = 1.01
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "ovl_table_port"
+text = ["OP_NOP: begin", "default: begin"]
+reason = "the top sends only write, read, pending, config and service messages; no-operation is the idle value of a message whose valid is low, and code 7 is unused"
+
+[[coverage.exclude]]
+module = "ovl_tunnel_lookup"
+text = ["default: ;"]
+reason = "the setting registers are clocked only in reset or for the three configuration indices that the case lists"
