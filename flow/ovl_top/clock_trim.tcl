@@ -198,8 +198,10 @@ set cells_before [llength [$block getInsts]]
 set footprint_before [tcl::mathop::+ {*}[lmap inst [$block getInsts] { [$inst getMaster] getWidth }]]
 set setup_before [worst_slack -max -corner slow]
 
-# the margin covers the difference between the router's extraction and sign-off's
-set trim_setup_margin 10
+# The margin covers the router's extraction against sign-off's, and the budgets of the top's ports,
+# which count from the mean clock arrival of the top's registers here but of all registers in flat
+# timing; the two differ by 15 to 20 ps while the partitions' registers are not aligned with the top's.
+set trim_setup_margin 25
 if {$setup_before < $trim_setup_margin} {
   repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin $trim_setup_margin
 }
