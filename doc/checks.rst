@@ -122,10 +122,11 @@ registers, and of each partition's registers counted from its clock pin. The che
 negative slack in any session or an alignment over 15 ps. Insertion delay and skew are recorded
 without a bound of their own, since the alignment is what the budget asks of them.
 
-The top's mission-mode exception on the scan hops between partitions ends at the partitions'
-``scan_in`` pins. These are endpoints only where the partition is a timing view, so in a flat
-netlist the hops are timed at 943 ps. For information, the session gives the worst setup slack
-again with the hops set false through both pins.
+The top's mission-mode exception on the scan hops between partitions names the partitions'
+``scan_out`` and ``scan_in`` pins as points the path passes through, so it holds in the flat
+netlist too. It rests on ``scan_en`` holding every scan flop on its D input, so in ``func`` the
+session reads the constant that case analysis carries to the SE pin of every scan flop and clock
+gate. The check fails if any of them is not held at 0.
 
 Targets
 -------
@@ -192,6 +193,9 @@ Bad inputs
    * - Flat timing
      - The top's parasitics missing
      - ``FAIL flat``: missing input
+   * - Flat timing
+     - The top netlist with the first scan flop's SE tied high
+     - ``FAIL flat``: scan enable free on 1 scan flop
    * - Targets
      - A small top layout with 14 um channels, a pin on the wrong edge, a cell, a signal wire and a
        strap in the keep-out

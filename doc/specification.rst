@@ -505,7 +505,9 @@ Power grid
 ----------
 
 Partitions bring VDD and VSS out as M6 pins. The grid of the top uses M7 to M9, of which M8 and M9
-carry power only, with M5 and M6 straps over the strips and the spine for the top's own cells. Over the south row the straps are VDD_SW and elsewhere VDD. The south strip's VDD,
+carry power only, with M5 and M6 straps over the strips and the spine for the top's own cells.
+The M7 pairs stand every 10.8 um over the strips and the spine and every 5.4 um over the
+partitions, so that each M6 supply pin of a partition meets a via stack every 5.4 um. Over the south row the straps are VDD_SW and elsewhere VDD. The south strip's VDD,
 which feeds its port buffers and clamps, is carried over the south row on separate M9 straps.
 
 Bumps sit on a 50 um grid, with VSS at every other site in a checkerboard, VDD_SW over the south row
