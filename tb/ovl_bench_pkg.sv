@@ -37,6 +37,8 @@ package ovl_bench_pkg;
   localparam bit [31:0] FAIL_MASK = (32'd1 << MACROS) - 1;
   localparam longint FLIGHT_MARGIN = 160;
   localparam longint SEEN_MARGIN = 400;
+  // a local vtep slot that the standard configuration leaves unused
+  localparam int SPARE_SLOT = 3;
   localparam longint SERVICE_MARGIN = 64;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_ERRORS = 25;
@@ -1645,6 +1647,34 @@ package ovl_bench_pkg;
       new_mac = crafted_mac(bd, rows);
     endtask
 
+    // keys k1 to k(MAC_WAYS) as a chain whose last key has its row in every way on the path, so that
+    // no candidate is left at the move after it
+    task place_closed_chain(bit [8:0] bd, int x, ref key_t keys [$], output bit [47:0] new_mac);
+      int path [$];
+      int rows [MAC_WAYS];
+      bit [47:0] mac;
+      pick_rows(MAC_WAYS, path);
+      for (int m = MAC_WAYS - 1; m >= 1; m--) begin
+        for (int w = 0; w < MAC_WAYS; w++)
+          rows[w] = x;
+        rows[m - 1] = path[m - 1];
+        rows[m] = path[m];
+        mac = crafted_mac(bd, rows);
+        place_mac(bd, mac, remotes[m % 3]);
+        keys.push_back(make_key(bd, mac));
+      end
+      // placed last, so that its last way is the only one still empty
+      for (int w = 0; w < MAC_WAYS; w++)
+        rows[w] = path[w];
+      mac = crafted_mac(bd, rows);
+      place_mac(bd, mac, remotes[0]);
+      keys.push_back(make_key(bd, mac));
+      for (int w = 0; w < MAC_WAYS; w++)
+        rows[w] = x;
+      rows[0] = path[0];
+      new_mac = crafted_mac(bd, rows);
+    endtask
+
     function void mark_may_fail(key_t key);
       ovl_ref_mac_state st = view.state(key);
       st.may_fail = 1;
@@ -1908,6 +1938,32 @@ package ovl_bench_pkg;
       reg_expect(A_IRQ_STATUS, 32'h8, 32'h8);
       foreach (chain[j])
         check_home_row(0, chain[j]);
+
+      // a key whose every way is already on the path leaves no candidate: the request fails
+      note("a key whose every way is already on the path: no candidate is left and the request fails");
+      begin
+        key_t closed [$];
+        reg_write(A_IRQ_STATUS, 32'hf);
+        place_closed_chain(bd, filler_row, closed, mac_n);
+        plan = plan_insert(image[0], make_key(bd, mac_n), remotes[1]);
+        if (plan.outcome != INSERT_FAIL)
+          fail($sformatf("bench closed chain gives outcome %0d, expected a failure", plan.outcome));
+        chain = fillers;
+        foreach (closed[j])
+          chain.push_back(closed[j]);
+        mark_may_fail(make_key(bd, mac_n));
+        push_key_lookups(8'h0f, v, chain, 20);
+        learn_one(2, v, mac_n, remotes[1], plan);
+        push_key_lookups(8'h0f, v, chain, 150);
+        keys.delete();
+        keys.push_back(make_key(bd, mac_n));
+        quiesce();
+        mark_may_fail(make_key(bd, mac_n));
+        finish_learning(keys);
+        reg_expect(A_IRQ_STATUS, 32'h8, 32'h8);
+        foreach (closed[j])
+          check_home_row(0, closed[j]);
+      end
       check_engine_against_model(base);
 
       // a move arriving while the same mac is being inserted along a long path
@@ -2028,8 +2084,103 @@ package ovl_bench_pkg;
                          missing, drops_now - drops_before));
       end
 
+      // macs seen from two vteps in turn on pipes 1 to 3 keep the pending messages ahead of a long
+      // displacement and of table writes, while the lookups of pipe 0 hold back its table port
+      note("macs seen from two vteps in turn during a long displacement and table writes");
+      begin
+        bit [47:0] flips [6];
+        int vf = 3;
+        chain = fillers;
+        place_chain(bd, filler_row, 7, 1, chain, mac_n);
+        for (int k = 0; k < 6; k++)
+          flips[k] = rand_mac();
+        for (int n = 0; n < 300; n++) begin
+          // pipe 0 raises no other request, so that this one is never dropped
+          if (n == 20)
+            learn_one(0, v, mac_n, remotes[1], plan);
+          push(0, 2, good_descriptor(vf, host_macs[vf][n % hosts_per_bd[vf]], host_macs[vf][0], host_vteps[vf][0]));
+          for (int p = 1; p < 4; p++)
+            push(p, 4, good_descriptor(vf, host_macs[vf][n % hosts_per_bd[vf]], flips[(n + p) % 6], remotes[p % 2]));
+        end
+        if (plan.outcome != INSERT_NEW || plan.moves != 7)
+          fail($sformatf("bench chain gives outcome %0d with %0d moves, expected 7", plan.outcome, plan.moves));
+        fork
+          wait_traffic_done();
+          begin
+            wait_cycles(100);
+            for (int k = 0; k < 6; k++)
+              table_write(T_GROUP, 1, image[0].read(T_GROUP, 1));
+          end
+        join
+        keys.delete();
+        keys.push_back(make_key(bd, mac_n));
+        quiesce();
+        finish_learning(keys);
+        read_engine_counts(now);
+        foreach (plan.write_table[j]) begin
+          check_row(0, plan.write_table[j], plan.write_index[j], 3);
+          check_row(2, plan.write_table[j], plan.write_index[j], 3);
+        end
+      end
+
       for (int p = 0; p < 4; p++)
         check_pipe_counters(p);
+
+      // bist of every powered pipe while an insert runs: entries still pending are written into the
+      // empty tables once the pipes are back, or were dropped as failures before the bist began
+      note("bist of pipes 0 to 3 while failing inserts run: the pending entries are kept");
+      begin
+        int rows [MAC_WAYS];
+        key_t slow_keys [$];
+        bit [31:0] slow_vteps [$];
+        bit [31:0] fails_before;
+        bit [31:0] fails_after;
+        bit [31:0] value;
+        int present = 0;
+        int polls = 0;
+        reg_read(A_INSERT_FAILS, fails_before);
+        for (int w = 0; w < MAC_WAYS; w++)
+          rows[w] = key_index(w, make_key(bd, mac_fail));
+        for (int k = 0; k < 5; k++) begin
+          bit [47:0] slow = (k == 0) ? mac_fail : crafted_mac(vni_bds[k], rows);
+          slow_keys.push_back(make_key(vni_bds[k], slow));
+          slow_vteps.push_back(remotes[k % 3]);
+          mark_may_fail(make_key(vni_bds[k], slow));
+          push(k % 4, 2, good_descriptor(k, host_macs[k][0], slow, remotes[k % 3]));
+        end
+        wait_cycles(30);
+        set_service(8'h00, 1);
+        reg_write(A_MBIST_START, 32'h0f);
+        mask_model = '0;
+        do begin
+          wait_cycles(100);
+          reg_read(A_MBIST_STATUS, value);
+          polls++;
+        end while (value[3:0] != 4'hf && polls < 400);
+        if (value[3:0] != 4'hf || value[11:8] != 0)
+          fail($sformatf("bist of pipes 0 to 3: MBIST_STATUS %h", value));
+        wait_pipes_ready(8'h0f);
+        for (int p = 0; p < 4; p++)
+          image[p].clear_tables();
+        view.reset();
+        foreach (slow_keys[k])
+          view.learn(slow_keys[k], slow_vteps[k]);
+        configure_standard();
+        set_service(8'h0f, 1);
+        settle_keys();
+        reg_read(A_INSERT_FAILS, fails_after);
+        foreach (slow_keys[k])
+          if (view.state(slow_keys[k]).present) begin
+            present++;
+            if (view.state(slow_keys[k]).vtep != slow_vteps[k])
+              fail($sformatf("MAC %h kept over the bist holds %h, expected %h", slow_keys[k][47:0],
+                             view.state(slow_keys[k]).vtep, slow_vteps[k]));
+          end
+        if (present + int'(fails_after - fails_before) != slow_keys.size())
+          fail($sformatf("of %0d requests pending at the bist %0d were learned and %0d failed", slow_keys.size(),
+                         present, fails_after - fails_before));
+        $display("bist during inserts: %0d learned afterwards, %0d failed before it", present, fails_after - fails_before);
+      end
     endtask
 
     task lrn_drop_sum(bit [7:0] pipes, output bit [31:0] sum);
@@ -2750,11 +2901,43 @@ package ovl_bench_pkg;
         fail("no insert after the loss of VDD_SW good");
       regulator_fault = 0;
 
-      // a later power-up works
-      note("a later power-up works");
+      // a later power-up works, with configuration writes from its start to the end of the restore
+      // sweep, so that some meet the shadow step and the configuration step
+      note("a later power-up works, configuration writes throughout its restore sweep");
       expect_clamped = 0;
       background[0] = 0;
-      power_up(8'hf0);
+      begin
+        bit [31:0] spare_value = 32'h0a00_0300;
+        bit [31:0] valid_bits;
+        int writes = 0;
+        int v = 1;
+        fork
+          power_up(8'hf0);
+          begin
+            bit [31:0] status;
+            wait_power_state(3);
+            // the writes keep the bus, so this loop, not power_up, watches for the end of the sweep
+            do begin
+              spare_value = 32'h0a00_0300 + writes;
+              config_write(SPARE_SLOT, spare_value);
+              writes++;
+              reg_read(A_STATUS, status);
+            end while (status[7:4] != 4'hf && writes < 2000);
+          end
+        join
+        note($sformatf("%0d configuration writes during the power-up", writes));
+
+        // the last value reaches every pipe, the returning ones included
+        valid_bits = image[0].config_value(CFG_VTEP_VALID);
+        config_write(CFG_VTEP_VALID, valid_bits | (32'd1 << SPARE_SLOT));
+        wait_cycles(int'(flight_margin) + 4);
+        for (int p = 0; p < PIPES; p++)
+          for (int n = 0; n < 4; n++)
+            push(p, 2, descriptor(host_vteps[v][0], spare_value, VXLAN_PORT_RESET, vnis[v], host_macs[v][1],
+                                  host_macs[v][0], rand32()));
+        wait_cycles(2 * latency + 20);
+        config_write(CFG_VTEP_VALID, valid_bits);
+      end
       background[0] = 1;
       wait_cycles_probing(1000);
       stop_background();
