@@ -1,6 +1,10 @@
 include = ["signoff/ovl_top.limits.toml", "signoff/ovl_top.bumps.toml"]
 design = "designs/ovl_top.json"
 
+# The timing audit walks about 2,700 ports of the top in each mode and took over an hour at the
+# default time-out, so every time-out is eight times the base.
+patience = 8
+
 [files]
 synth = "build/ovl_top/synth/ovl_top.v"
 def = "build/ovl_top/final/ovl_top.def"
