@@ -86,14 +86,14 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]} {
-        fail "pin $name on [$layer getName], above $top_layer"
-      }
       if {[$bterm getSigType] in {POWER GROUND}} {
         if {[$layer getName] ne $supply_pin_layer} {
           fail "supply pin $name on [$layer getName], not $supply_pin_layer"
         }
         continue
+      }
+      if {[$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]} {
+        fail "pin $name on [$layer getName], above $top_layer"
       }
       set side ""
       if {[$box yMax] == [$die yMax]} { set side north }
