@@ -22,5 +22,9 @@ Run                                           Stage     WNS (ns) TNS (ns) Hold (
 `ovl_pipe sign-off 2 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
 `ovl_pipe sign-off 3 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
 `ovl_pipe sign-off 4 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
-`ovl_top sign-off 1 <ovl_top_signoff.rst>`_  sign-off  +0.015   0.000    +0.009    0        n/a 5,935
+`ovl_top sign-off 1 <ovl_top_signoff.rst>`_   sign-off  +0.015   0.000    +0.009    0        n/a 5,935
+`ovl_pipe sign-off 5 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_top layout 2 <ovl_top_layout2.rst>`_     routed    -0.041   -1.368   +0.010    0        0   5,892
+`ovl_top trim 2 <ovl_top_layout2.rst>`_       trim      +0.025   0.000    +0.009    0        0   5,892
+`ovl_top sign-off 2 <ovl_top_signoff.rst>`_   sign-off  +0.054   0.000    +0.007    0        0   5,892
 ============================================= ========= ======== ======== ========= ======== === ===============

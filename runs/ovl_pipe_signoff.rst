@@ -72,6 +72,24 @@ power, ir                   could not run        46.04 mW, 0.155%
 gatesim                     could not run        18 of 18 runs pass (third run)
 =========================== ==================== ====================
 
+Fifth run
+---------
+
+The partition was built again from a clean checkout on the current RTL and bench, and every stage
+came out as before (21,033 cells, routed setup +35.1 ps at SS and hold +9.5 ps at FF on the
+router's extraction). The fifth whole run, at eight jobs in 17 minutes 45 seconds, ended::
+
+    PASS  slack        36 of 36 items passed, 142 s
+    PASS  mutants      2 of 2 items passed, 1059 s
+    SIGNOFF PASS ovl_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +41.8 ps at SS and hold +9.1 ps at FF, power 46.13 mW and the drop 0.156%. The bench of
+the last commits caught 96.7% of the default draw of mutants and all 20 in control logic. Three
+points were not reached: a no-operation and the unused code 7 at the table port, which the top
+never sends with valid high, and the default arm of the tunnel settings, whose registers are
+clocked only for the three indices that the case lists. They are now excluded with those reasons,
+and ``--only coverage`` reads 100% of lines and branches.
+
 SRAM power
 ----------
 

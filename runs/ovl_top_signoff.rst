@@ -73,3 +73,49 @@ rebuilt since and no run of its own has judged it yet::
     FAIL  levels       0 of 1 items passed, 0 s
             fail ovl_pipe: no run of its own has judged this GDS; see 'signoff help levels'
 
+
+Second whole run
+----------------
+
+The second whole run took the second layout (run record "ovl_top: second layout, denser M7 over the
+partitions") with the partition's GDS and views of its fifth sign-off run, at twelve jobs. It took
+103 minutes, 51 of them in DRC, and ended::
+
+    SIGNOFF FAIL ovl_top (not signed off): 23 passed; failed: ir, drc, clocks, sdc, constrained, exceptions, levels, record
+
+Every check of the layout, timing, power and function passed on its own items. Three failed only
+on the pending rows written before the run, under which nothing failed any more::
+
+    FAIL  ir           3 of 4 items passed, 2266 s
+            fail pending/drop/VDD_SW: nothing fails under the pending row ovl_top:ir:drop/VDD_SW: remove the row
+    FAIL  drc          3 of 4 items passed, 6151 s
+            fail pending/*: nothing fails under the pending row ovl_top:drc: remove the row
+            note: the deck ran on 566 of the die's 2829 windows; --seed draws others
+            note: 658109 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The rows were removed, and ``--only ir,levels`` then passed (3 of 3 and 1 of 1). The deck found no
+marker outside the rules that stock blocks break, so the 85 markers of the first layout's partial
+run did not recur. The timing audit behind sdc, exceptions, clocks and constrained stopped at its
+time-out of 60 minutes, having walked 1,514 of about 2,700 ports in ``func`` at SS, so the
+configuration now sets a patience of 8 and the audit ran again on its own (see below). The record
+check found no row of the top in ``runs/signoff.csv``, which a run with ``--record`` then wrote.
+
+============ ======================================== ===============================
+Figure       Second whole run                         Limit, or the first layout
+============ ======================================== ===============================
+Setup, SS    +54.5 ps (func), +157.7 ps (shift)       slack >= 0
+Hold, FF     +7.2 ps                                  slack >= 0
+Power        384.31 mW, 369.04 mW of it in partitions
+Drop, VDD    1.31 % at ``u_pipe3``                    2.0 %
+Drop, VDD_SW 1.58 % at ``u_pipe6``                    2.0 % (2.29 % before)
+Drop, VSS    1.49 % at ``u_pipe1``                    2.0 %
+DRC          none outside the stock rules             85 markers in 48 windows before
+Placed cells 42,345 (5,892 um2)
+All levels   148,906 cells
+============ ======================================== ===============================
+
+Bench, coverage, gatesim and mutants ran again on the bench of the final commits, which reaches
+seven more points of the top and excludes the unreachable ones with their reasons: lines and
+branches 100 %, 18 of 18 netlist runs, and 30 of 30 mutants of the default draw and 19 of 20 in
+control logic caught. The survivor holds ``ack_error`` of the AHB bridge instead of clearing it in
+idle; the next acknowledge always loads it again first, so no output can show it.
