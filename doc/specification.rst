@@ -229,8 +229,12 @@ As built, routing adds skew that the tree could not foresee. After routing and a
 threshold flavours of the clock cells, the registers on the two sides of the spine ports are 26.9 ps
 apart at SS and 25.9 ps at FF (run record "ovl_top: clock tree, routing and GDS", Clock tree), so
 the 15 ps rule is missed. A later trim gives 12.8 ps at SS and 18.1 ps at FF (run record
-"ovl_top: sign-off"), and the flat timing check, which pairs the registers port by port, reads
-24.0 ps at SS and 26.2 ps at FF (Novarupta-OVL design checks), so the rule is still missed.
+"ovl_top: sign-off"). The second layout, with the denser M7 straps over the partitions, reads
+28.8 ps at SS and 19.5 ps at FF after the trim, since the tree brings the clock pin of ``u_pipe5``
+8 to 14 ps before the others, and the flat timing check, which pairs the registers port by port,
+reads 39.4 ps at SS and 25.4 ps at FF (run record "ovl_top: second layout, denser M7 over the
+partitions"), so the rule is still missed. The top's own port budgets keep 25 ps of setup margin
+for the difference (trim stage), and flat timing passes setup and hold.
 
 ``hclk`` clocks only the AHB slave, and its tree is local to the west end of the spine. Signals
 between ``hclk`` and ``core_clk`` are limited to the request and acknowledge of the handshake, each
