@@ -97,7 +97,9 @@ The rows were removed, and ``--only ir,levels`` then passed (3 of 3 and 1 of 1).
 marker outside the rules that stock blocks break, so the 85 markers of the first layout's partial
 run did not recur. The timing audit behind sdc, exceptions, clocks and constrained stopped at its
 time-out of 60 minutes, having walked 1,514 of about 2,700 ports in ``func`` at SS, so the
-configuration now sets a patience of 8 and the audit ran again on its own (see below). The record
+configuration now sets a patience of 8 and the audit ran again on its own. That run walked every
+port of ``func`` at SS, before and after its hold checks, in 104 minutes, and then started ``shift``,
+which was still running when the runs had to stop, so the four checks stay open. The record
 check found no row of the top in ``runs/signoff.csv``, which a run with ``--record`` then wrote.
 
 ============ ======================================== ===============================
