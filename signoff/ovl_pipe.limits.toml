@@ -30,3 +30,8 @@ min = 530
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at 53% partition utilization, declared at RTL freeze: die 161.892 x 162.000 um.
+[[goal]]
+figure = "die_area_um2"
+max = 26227

@@ -58,3 +58,8 @@ min = 530
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at 53% partition utilization, declared at RTL freeze: die 683.75 x 402.30 um.
+[[goal]]
+figure = "die_area_um2"
+max = 275073
