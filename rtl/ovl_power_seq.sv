@@ -47,8 +47,9 @@ module ovl_power_seq
 
   localparam int SWITCHED = PIPES - SWITCHED_FIRST;
 
-  // one clamp register for the results and one for the spine outputs of each switched
-  // pipe, all equal, to keep the fanout of each within the result budget
+  // One clamp register for the results and one for the spine outputs of each switched pipe,
+  // all equal. The result registers drive only the result clamps, so that they can stand beside
+  // them in the south strip, and the status outputs read the spine registers.
   logic [2*SWITCHED-1:0]  clamp;
   logic [5:0]             count;
   logic [5:0]             startup_count;
@@ -174,8 +175,8 @@ module ovl_power_seq
 
   assign pipe_rst_n = {switched_rst_n, always_on_rst_n};
   assign pipe_in_reset = ~pipe_rst_n;
-  assign clamped = clamp[0];
-  assign pipe_powered = {~clamp[SWITCHED-1:0], {SWITCHED_FIRST{1'b1}}};
+  assign clamped = clamp[SWITCHED];
+  assign pipe_powered = {~clamp[2*SWITCHED-1:SWITCHED], {SWITCHED_FIRST{1'b1}}};
   assign sw_leave = (state == S_DRAIN);
 
   // test_mode holds the rail on and the clamps open during shift
