@@ -146,3 +146,20 @@ checks-selftest:
 	$(call expect_fail,flat,checks-flat CHECK_TOP_SPEF=$(SELFTEST)/absent.spef,FAIL flat: missing)
 	$(call expect_fail,flat_scan_enable,checks-flat CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_scan_enable.v,scan enable free on 1 )
 	$(call expect_fail,targets,checks-targets CHECK_TOP_DEF=tests/cases/targets_keep_out.def,keep_out_signal_shapes_M1_M6  1 )
+	@sed -f tests/cases/upf_missing_clamp.sed upf/ovl_top.upf > $(SELFTEST)/ovl_top_missing_clamp.upf
+	$(call expect_fail,upf,checks-upf CHECK_UPF=$(SELFTEST)/ovl_top_missing_clamp.upf,scan_out.0. has no isolation strategy)
+
+# The power intent check of the final top, as the flow runs it, on any UPF. Its own log holds the
+# failures, of which the first few are shown.
+CHECK_TOP_ODB ?= $(BUILD)/ovl_top/final/ovl_top.odb
+CHECK_UPF ?= upf/ovl_top.upf
+
+.PHONY: checks-upf
+checks-upf:
+	@$(call need,upf,$(CHECK_TOP_ODB) $(CHECK_UPF))
+	@mkdir -p $(CHECKS)/upf
+	@FLOW_BLOCK=flow/ovl_top STAGE_IN=$(CHECK_TOP_ODB) STAGE_OUT=$(CHECKS)/upf/ovl_top UPF=$(CHECK_UPF) \
+	  BLOCK_LEFS="$(BLOCK_LEFS_ovl_top)" BLOCK_LIBS="$(BLOCK_LIBS_ovl_top)" \
+	  $(call timing_session,flow/ovl_top/upf_check.tcl,$(CHECKS)/upf/upf.log)
+	@grep -E '^(FAIL|power intent)' $(CHECKS)/upf/upf.log | head -20
+	@grep -q '^exit 0$$' $(CHECKS)/upf/upf.log || { echo "FAIL upf: see $(CHECKS)/upf/upf.log"; exit 1; }
