@@ -6,6 +6,15 @@ synth = "build/ovl_pipe/synth/ovl_pipe.v"
 def = "build/ovl_pipe/final/ovl_pipe.def"
 gds = "build/ovl_pipe/final/ovl_pipe.gds"
 
+# the abstract and Liberty that chip integration reads are committed from the hand-off
+[[rebuilt]]
+committed = "views/ovl_pipe.lef"
+built = "build/ovl_pipe/handoff/ovl_pipe.lef"
+
+[[rebuilt]]
+committed = "views/ovl_pipe_*.lib"
+built = "build/ovl_pipe/handoff/ovl_pipe_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ovl_pipe.func.sdc"]

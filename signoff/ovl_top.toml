@@ -20,6 +20,15 @@ macro_mw.ovl_pipe = 46.13
 committed = "signoff/ovl_top.bumps.toml"
 built = "build/ovl_top/final/ovl_top.bumps.toml"
 
+# the abstract and Liberty that chip integration reads are committed from the hand-off
+[[rebuilt]]
+committed = "views/ovl_top.lef"
+built = "build/ovl_top/handoff/ovl_top.lef"
+
+[[rebuilt]]
+committed = "views/ovl_top_*.lib"
+built = "build/ovl_top/handoff/ovl_top_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ovl_top.func.sdc"]
