@@ -175,12 +175,15 @@ $(PIPE)/views/ovl_pipe.views.sdc: constraints/ovl_pipe.func.sdc
 	@echo "# generated from $< by the Makefile, without the ports' driving cell" > $@
 	grep -v '^set_driving_cell' $< >> $@
 
-$(PIPE)/views/ovl_pipe_%.lib: $(PIPE)/final/ovl_pipe.def $(PIPE)/views/ovl_pipe.views.sdc flow/common/views.tcl
+$(PIPE)/views/ovl_pipe_%.lib: $(PIPE)/final/ovl_pipe.def $(PIPE)/views/ovl_pipe.views.sdc flow/common/views.tcl \
+    flow/ovl_pipe/spine.tcl
 	@echo "ovl_pipe: view $*"
 	@DESIGN=ovl_pipe FLOW_BLOCK=flow/ovl_pipe SDC=$(PIPE)/views/ovl_pipe.views.sdc STAGE_IN=$(PIPE)/final/ovl_pipe.odb \
 	  VIEW_CORNER=$* VIEW_SPEF=$(PIPE)/final/ovl_pipe.spef VIEW_LIBS="$(if $(filter SS,$*),$(SLOW_LIBS),$(if $(filter FF,$*),$(FAST_LIBS),$(TYPICAL_LIBS))) $(MACRO_LIBS)" \
 	  VIEW_OUT=$(PIPE)/views/ovl_pipe $(call layout,flow/common/views.tcl,$(PIPE)/views/view_$*.log)
 $(PIPE)/views/ovl_pipe.lef: $(PIPE)/views/ovl_pipe_TT.lib
+	@test -f $@
+$(PIPE)/views/ovl_pipe_%.spine: $(PIPE)/views/ovl_pipe_%.lib
 	@test -f $@
 
 # drop of the partition's grid as an estimate, while sign-off's workload cannot run
@@ -207,13 +210,14 @@ eco-ovl_pipe: $(PIPE)/final/ovl_pipe.def
 gds-ovl_pipe: $(PIPE)/final/ovl_pipe.gds
 ir-ovl_pipe: $(PIPE)/final/ir.rpt
 views-ovl_pipe: $(PIPE)/views/ovl_pipe.lef $(PIPE)/views/ovl_pipe_SS.lib $(PIPE)/views/ovl_pipe_TT.lib \
-  $(PIPE)/views/ovl_pipe_FF.lib
+  $(PIPE)/views/ovl_pipe_FF.lib $(PIPE)/views/ovl_pipe_SS.spine $(PIPE)/views/ovl_pipe_FF.spine
 
 # The whole sign-off of the partition takes up to 36 GB, so it waits for no other whole run but
 # refuses to start beside one. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-signoff-ovl_pipe: $(PIPE)/final/ovl_pipe.def $(PIPE)/final/ovl_pipe.gds $(BUILD)/ovl_pipe/synth/ovl_pipe.v
+signoff-ovl_pipe: $(PIPE)/final/ovl_pipe.def $(PIPE)/final/ovl_pipe.gds $(BUILD)/ovl_pipe/synth/ovl_pipe.v \
+    $(PIPE)/handoff/MANIFEST.tsv
 	@if pgrep -f 'signoff [r]un .*_full' > /dev/null; then echo "another whole sign-off is running"; exit 1; fi
 	signoff run signoff/ovl_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ovl_pipe_full
 
@@ -222,10 +226,11 @@ signoff-ovl_pipe: $(PIPE)/final/ovl_pipe.def $(PIPE)/final/ovl_pipe.gds $(BUILD)
 
 TOP := $(BUILD)/ovl_top
 TOP_TCL := $(COMMON_TCL) flow/common/corners.tcl flow/common/open_corners.tcl flow/common/corner_report.tcl \
-  flow/ovl_top/setup.tcl constraints/ovl_top.func.sdc $(BLOCK_LEFS_ovl_top) $(BLOCK_LIBS_ovl_top) $(FAST_BLOCK_LIBS_ovl_top)
+  flow/ovl_top/setup.tcl constraints/ovl_top.func.sdc $(BLOCK_LEFS_ovl_top) $(BLOCK_LIBS_ovl_top) $(FAST_BLOCK_LIBS_ovl_top) \
+  $(PIPE_VIEWS)_SS.spine $(PIPE_VIEWS)_FF.spine
 top_stage = FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_ovl_top)" $(call stage,ovl_top,$(1),$(2),$(3))
 
-$(TOP)/2_floorplan.odb: flow/ovl_top/power.tcl
+$(TOP)/2_floorplan.odb: flow/ovl_top/power.tcl flow/ovl_top/isolation.tcl
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP_TCL) flow/common/clock_tree.tcl flow/common/clock_report.tcl \
     flow/ovl_top/clock.tcl
@@ -295,13 +300,13 @@ $(TOP)/final/ovl_top.gds: $(TOP)/final/ovl_top.def $(PIPE)/final/ovl_pipe.gds fl
 
 # Bump sources for sign-off, from the bump pins of the final layout. The committed copy is held
 # to the built one by sign-off.
-$(TOP)/final/ovl_top.bumps.toml: $(TOP)/final/ovl_top.def flow/ovl_top/bumps.tcl
+$(TOP)/final/ovl_top.bumps.toml: $(TOP)/final/ovl_top.def flow/ovl_top/bumps.tcl scripts/bump_picture.py
 	@echo "ovl_top: bump sources"
-	@DESIGN=ovl_top FLOW_BLOCK=flow/ovl_top STAGE_IN=$(TOP)/final/ovl_top.odb BUMPS=$@ \
+	@DESIGN=ovl_top FLOW_BLOCK=flow/ovl_top STAGE_IN=$(TOP)/final/ovl_top.odb BUMPS=$@ BUMP_TABLE=$(@D)/ovl_top.bumps.csv \
 	  BLOCK_LEFS="$(BLOCK_LEFS_ovl_top)" BLOCK_LIBS="$(BLOCK_LIBS_ovl_top)" \
 	  $(call layout,flow/ovl_top/bumps.tcl,$(TOP)/final/bumps.log)
-signoff/ovl_top.bumps.toml: $(TOP)/final/ovl_top.bumps.toml
-	cp $< $@
+	@python3 scripts/bump_picture.py --table $(@D)/ovl_top.bumps.csv --def $< --lef $(BLOCK_LEFS_ovl_top) \
+	  --out $(@D)/ovl_top_bumps.png >> $(TOP)/final/bumps.log 2>&1 || { tail -5 $(TOP)/final/bumps.log; exit 1; }
 
 # power intent read against the final layout: domains, supplies, isolation strategies and clamps
 $(TOP)/upf.ok: $(TOP)/final/ovl_top.def upf/ovl_top.upf flow/ovl_top/upf_check.tcl
@@ -321,7 +326,7 @@ $(TOP)/6_grt.congestion.png: $(TOP)/6_grt.def flow/ovl_top/congestion_picture.tc
 	  openroad -threads $(THREADS) -no_splash -exit flow/ovl_top/congestion_picture.tcl > $(TOP)/congestion.log 2>&1 \
 	  || { tail -20 $(TOP)/congestion.log; exit 1; }
 
-.PHONY: cts-ovl_top ir-ovl_top grt-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top upf-ovl_top \
+.PHONY: cts-ovl_top ir-ovl_top grt-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top bumps-commit upf-ovl_top \
   pictures-ovl_top ovl_top signoff-ovl_top all
 cts-ovl_top: $(TOP)/5_cts.odb $(TOP)/5_cts.alignment.rpt
 ir-ovl_top: $(TOP)/ir/ir.rpt
@@ -329,21 +334,28 @@ grt-ovl_top: $(TOP)/6_grt.odb
 route-ovl_top: $(TOP)/7_route.odb
 trim-ovl_top: $(TOP)/8_trim.odb $(TOP)/8_trim.alignment.rpt
 gds-ovl_top: $(TOP)/final/ovl_top.gds
-bumps-ovl_top: signoff/ovl_top.bumps.toml
+bumps-ovl_top: $(TOP)/final/ovl_top.bumps.toml
+# the bump sources are committed, and sign-off holds them equal to the built ones
+bumps-commit: $(TOP)/final/ovl_top.bumps.toml
+	cp $< signoff/ovl_top.bumps.toml
 upf-ovl_top: $(TOP)/upf.ok
 pictures-ovl_top: $(TOP)/final/ovl_top.png $(TOP)/6_grt.congestion.png
 ovl_top: cts-ovl_top ir-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top upf-ovl_top pictures-ovl_top
 all: gds-ovl_pipe views-ovl_pipe ovl_top
 
-# both levels to GDS, the sign-off command on each in turn, then the project's own checks
+# Both levels to GDS with their hand-off views, the sign-off command on each in turn, then the
+# project's own checks. Each step runs even when one before it failed, and the make fails after.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory signoff-ovl_pipe
-	$(MAKE) --no-print-directory signoff-ovl_top
-	$(MAKE) --no-print-directory checks
+	@failed=""; \
+	for target in all views signoff-ovl_pipe signoff-ovl_top checks; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # the whole sign-off of the top, after the partition's; one whole sign-off at a time on the machine
-signoff-ovl_top: $(TOP)/final/ovl_top.def $(TOP)/final/ovl_top.gds signoff/ovl_top.bumps.toml $(TOP)/synth/ovl_top.v
+signoff-ovl_top: $(TOP)/final/ovl_top.def $(TOP)/final/ovl_top.gds $(TOP)/final/ovl_top.bumps.toml $(TOP)/synth/ovl_top.v \
+    $(TOP)/handoff/MANIFEST.tsv
 	signoff run signoff/ovl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ovl_top_full
 
 .PHONY: place
@@ -399,3 +411,5 @@ include mk/checks.mk
 
 # protocol models, outside continuous integration
 include model/model.mk
+
+include mk/views.mk

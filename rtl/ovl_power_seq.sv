@@ -48,8 +48,8 @@ module ovl_power_seq
   localparam int SWITCHED = PIPES - SWITCHED_FIRST;
 
   // One clamp register for the results and one for the spine outputs of each switched pipe,
-  // all equal. The result registers drive only the result clamps, so that they can stand beside
-  // them in the south strip, and the status outputs read the spine registers.
+  // all equal. The status outputs read the spine registers, so that a result register drives only
+  // its clamps and its enable crosses the partition row once.
   logic [2*SWITCHED-1:0]  clamp;
   logic [5:0]             count;
   logic [5:0]             startup_count;

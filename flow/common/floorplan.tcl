@@ -9,6 +9,11 @@ source $::env(FLOW_BLOCK)/floorplan.tcl
 
 source $::env(FLOW_COMMON)/scan_swap.tcl
 
+# nets that a power domain's isolation rests on
+if {[file exists $::env(FLOW_BLOCK)/isolation.tcl]} {
+  source $::env(FLOW_BLOCK)/isolation.tcl
+}
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 source $::env(FLOW_COMMON)/report.tcl

@@ -55,6 +55,26 @@ proc view_insertion {lib_file slew} {
   expr {$total / 2.0}
 }
 
+# The latency of a partition's registers at its spine ports, from the figure written beside its
+# view, moved to the clock slew at its pin along the view's insertion table.
+proc spine_latency {corner slew} {
+  set lib [dict get $::views $corner]
+  set figure [file rootname $lib].spine
+  set in [open $figure]
+  set text [read $in]
+  close $in
+  if {![regexp {registers \d+ mean ([-0-9.]+) low [-0-9.]+ high [-0-9.]+ port_slew ([-0-9.]+)} $text -> mean port_slew]} {
+    error "no spine latency in $figure"
+  }
+  expr {$mean + [view_insertion $lib $slew] - [view_insertion $lib $port_slew]}
+}
+
+# the clock arrival at a partition's registers at its spine ports
+proc pipe_inside {pipe corner} {
+  set clock_pin [get_pins $pipe/core_clk]
+  expr {[rising_arrival $clock_pin $corner] + [spine_latency $corner [get_property $clock_pin slew_max_rise]]}
+}
+
 proc clock_pin_of {inst} {
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin is_register_clock]} {
@@ -87,13 +107,13 @@ proc spine_registers {pipe} {
   dict values $registers
 }
 
-# The offsets of the top registers at a partition's spine ports from its own registers, at a
-# corner: {pin arrival, insertion, lowest offset, highest offset}.
+# The offsets of the top registers at a partition's spine ports from its registers there, at a
+# corner: {pin arrival, their latency inside, lowest offset, highest offset}.
 proc pipe_offsets {pipe registers corner} {
   set clock_pin [get_pins $pipe/core_clk]
   set pin_arrival [rising_arrival $clock_pin $corner]
-  set insertion [view_insertion [dict get $::views $corner] [get_property $clock_pin slew_max_rise]]
-  set inside [expr {$pin_arrival + $insertion}]
+  set inside [pipe_inside $pipe $corner]
+  set insertion [expr {$inside - $pin_arrival}]
   set offsets [lmap pin $registers { expr {[rising_arrival $pin $corner] - $inside} }]
   list $pin_arrival $insertion [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
 }

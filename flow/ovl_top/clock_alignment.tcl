@@ -31,7 +31,7 @@ foreach corner {slow fast} {
   foreach pipe $pipes {
     lassign [pipe_offsets $pipe [dict get $registers $pipe] $corner] pin_arrival insertion low high
     set worst [expr {max($worst, abs($low), abs($high))}]
-    lappend lines [format "%s: %s clock pin %.1f ps, own insertion %.1f ps, %d top registers at its spine ports %+.1f to %+.1f ps from its registers" \
+    lappend lines [format "%s: %s clock pin %.1f ps, spine port registers %.1f ps after it, %d top registers at its spine ports %+.1f to %+.1f ps from its registers" \
       $corner $pipe $pin_arrival $insertion [llength [dict get $registers $pipe]] $low $high]
   }
   dict set figures spine_alignment_${corner}_ps [format %.1f $worst]

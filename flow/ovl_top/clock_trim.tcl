@@ -48,17 +48,97 @@ proc flavours {inst} {
 proc worst_offset {pipe low high} {
   set worst 0.0
   foreach corner {slow fast} {
-    set clock_pin [get_pins $pipe/core_clk]
-    set inside [expr {[rising_arrival $clock_pin $corner] + \
-      [view_insertion [dict get $::views $corner] [get_property $clock_pin slew_max_rise]]}]
+    set inside [pipe_inside $pipe $corner]
     set worst [expr {max($worst, abs([dict get $low $corner] - $inside), abs([dict get $high $corner] - $inside))}]
   }
   return $worst
 }
 
-# The buffers of the top's tree take the flavour that brings the mean arrival at their registers
-# closest to that of all the top's registers at both corners, from the root down. The router's
-# wires add skew that the tree could not foresee, and this takes back part of it.
+# a swap stays only if setup at the slow corner and hold at the fast one get no worse than met
+set setup_floor [expr {min(0.0, [worst_slack -max -corner slow])}]
+set hold_floor [expr {min(0.0, [worst_slack -min -corner fast])}]
+proc timing_holds {} {
+  expr {[worst_slack -max -corner slow] >= $::setup_floor && [worst_slack -min -corner fast] >= $::hold_floor}
+}
+
+# The halves of the trunk take the flavours that bring the top's registers at the spine ports and
+# the partitions' registers there closest together at both corners, and then each tap likewise.
+# The router lays the halves' wires unlike each other, which the tree stage could not foresee, and
+# a flavour moves a half's partitions and column trees together. Setup may give up some margin
+# here, which the threshold repair at the end takes back; hold may not.
+set block [ord::get_db_block]
+set trunk_registers [dict create]
+foreach pipe $pipes {
+  dict set trunk_registers $pipe [spine_registers $pipe]
+}
+proc worst_alignment {} {
+  set worst 0.0
+  foreach pipe $::pipes {
+    foreach corner {slow fast} {
+      lassign [pipe_offsets $pipe [dict get $::trunk_registers $pipe] $corner] pin_arrival insertion low high
+      set worst [expr {max($worst, abs($low), abs($high))}]
+    }
+  }
+  return $worst
+}
+proc trunk_timing_holds {} {
+  expr {[worst_slack -max -corner slow] >= $::setup_floor - $::trunk_setup_allowance && [worst_slack -min -corner fast] >= $::hold_floor}
+}
+proc flavour_choices {cells} {
+  set choices {{}}
+  foreach inst $cells {
+    set grown {}
+    foreach choice $choices {
+      foreach master [flavours $inst] {
+        lappend grown [concat $choice [list $master]]
+      }
+    }
+    set choices $grown
+  }
+  return $choices
+}
+# tries every flavour of a group of cells, keeps the best if timing holds, and returns a report line
+proc balance_cells {name cells} {
+  set original [lmap inst $cells { $inst getMaster }]
+  set before [worst_alignment]
+  set best $original
+  set best_spread $before
+  foreach choice [flavour_choices $cells] {
+    foreach inst $cells master $choice {
+      $inst swapMaster $master
+    }
+    set spread [worst_alignment]
+    if {$spread < $best_spread - 0.1 && [trunk_timing_holds]} {
+      set best $choice
+      set best_spread $spread
+    }
+  }
+  foreach inst $cells master $best {
+    $inst swapMaster $master
+  }
+  format "%s: %d cells, worst alignment %.1f ps before, %.1f ps after" $name [llength $cells] $before $best_spread
+}
+set trunk_lines {}
+foreach half {west east} {
+  set cells [lmap inst [$block getInsts] {
+    expr {[string match clock_trunk_${half}* [$inst getName]] ? $inst : [continue]}
+  }]
+  if {![llength $cells]} {
+    error "no trunk cells in the $half half"
+  }
+  lappend trunk_lines [balance_cells "trunk $half" $cells]
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]] && [$inst findITerm Y] ne "NULL"} {
+    lappend trunk_lines [balance_cells [$inst getName] [list $inst]]
+  }
+}
+set setup_floor [expr {min($setup_floor, [worst_slack -max -corner slow])}]
+
+# The buffers of the column trees take the flavour that brings the mean arrival at their
+# registers closest to that of all the top's registers at both corners, from the root down. The
+# router's wires add skew that the tree builder could not foresee, and this takes back part of it.
+# The trunk, taps, gates, roots and pads (named clock_*) keep the sizes that the tree stage chose.
 set register_pins [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   expr {[get_property [$pin instance] is_macro] ? [continue] : $pin}
 }]
@@ -83,6 +163,7 @@ foreach pin $register_pins {
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[string match clock_* [$driver getName]]} break
     set name [$driver getName]
     if {![dict exists $samples $name] || [llength [dict get $samples $name]] < $trim_sample} {
       dict lappend samples $name $pin
@@ -101,16 +182,13 @@ proc subtree_error {pins} {
   return $worst
 }
 
-# a swap stays only if setup at the slow corner and hold at the fast one get no worse than met
-set setup_floor [expr {min(0.0, [worst_slack -max -corner slow])}]
-set hold_floor [expr {min(0.0, [worst_slack -min -corner fast])}]
-proc timing_holds {} {
-  expr {[worst_slack -max -corner slow] >= $::setup_floor && [worst_slack -min -corner fast] >= $::hold_floor}
-}
-
 set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $depths] { list $name [dict get $depths $name] }]]
 set swapped 0
 set out [open $::env(STAGE_OUT).trim.rpt w]
+foreach line $trunk_lines {
+  puts $out $line
+  puts "trim: $line"
+}
 foreach entry $order {
   set inst [$block findInst [lindex $entry 0]]
   set sample [dict get $samples [lindex $entry 0]]

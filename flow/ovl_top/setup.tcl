@@ -11,6 +11,8 @@ set channel_width 10.0
 set strip_height 8.0
 set side_margin 2.0
 set macro_halo 1.0
+set switched_pipes {u_pipe4 u_pipe5 u_pipe6 u_pipe7}
+set isolation_band 2.7
 set tap_distance 25
 
 # analog keep-out, with no cells and no routing on M1 to M6
@@ -76,8 +78,21 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 20
 set clock_max_slew 40
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_span 110.0
+set trunk_inset 2.0
+set tap_buffer BUFx12f_ASAP7_75t_R
+set pin_inset 3.0
+set north_driver_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set column_root_buffer BUFx12f_ASAP7_75t_R
+set column_pad_buffer BUFx6f_ASAP7_75t_L
+set column_pad_estimate 20.0
+set column_pad_flavour BUFx6f_ASAP7_75t_SL
+set column_last_pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 set alignment_limit 15
 set trim_sample 12
+set trunk_setup_allowance 20
 
 # repair behind the tree: SS for setup, FF for hold
 set hold_margin 10
