@@ -33,16 +33,19 @@ set_output_delay {*}$core_outside -max 570 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # spine inputs, launched by registers of the top
-# The launching register is clocked within 15 ps of ours and its clock-to-output covers that, so the hold budget is 0.
+# The launching register is clocked within 15 ps of ours by the clocking plan, but flat timing of the
+# third top layout reads up to 32.9 ps at SS and 23.9 ps at FF between the registers at the two ends
+# of a spine port. The budgets give up the excess with margin, 20 ps of setup and 10 ps of hold.
 set spine_inputs [get_ports {pipe_rst_n bc_valid bc_data[*] mbist_start}]
-set_input_delay {*}$core_outside -max 470 $spine_inputs
-set_input_delay {*}$core_outside -min 0 $spine_inputs
+set_input_delay {*}$core_outside -max 490 $spine_inputs
+set_input_delay {*}$core_outside -min -10 $spine_inputs
 
 # spine outputs, captured by registers of the top
-# The capturing register may be clocked 15 ps after ours and needs about 10 ps of hold at FF, so outputs hold 25 ps.
+# The capturing register may be clocked 15 ps after ours by the plan and needs about 10 ps of hold at
+# FF, so outputs hold 25 ps, and 10 ps more for the excess alignment above; setup gives up 20 ps.
 set spine_outputs [get_ports {bc_credit lrn_valid lrn_data[*] rb_valid rb_data[*] mbist_done mbist_fail[*] pipe_ready}]
-set_output_delay {*}$core_outside -max 470 $spine_outputs
-set_output_delay {*}$core_outside -min -25 $spine_outputs
+set_output_delay {*}$core_outside -max 490 $spine_outputs
+set_output_delay {*}$core_outside -min -35 $spine_outputs
 
 # scan
 set_input_delay {*}$core_outside -max 470 [get_ports {scan_in[*]}]

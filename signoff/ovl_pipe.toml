@@ -79,41 +79,42 @@ output_ns = [0.0, 0.57]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# spine port, registered on both sides
+# Spine ports, registered on both sides. Their budgets give up the registers' alignment past 15 ps,
+# as flat timing measured it, with margin (the constraints' spine sections).
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [-0.01, 0.49]
+output_ns = [-0.035, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # spine port, registered on both sides
 [[timing.port]]
 name = "lrn_*"
-output_ns = [0.0, 0.47]
+output_ns = [-0.035, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # spine port, registered on both sides
 [[timing.port]]
 name = "rb_*"
-output_ns = [0.0, 0.47]
+output_ns = [-0.035, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # spine port, registered on both sides
 [[timing.port]]
 name = "mbist_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [-0.01, 0.49]
+output_ns = [-0.035, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # spine port, registered on both sides
 [[timing.port]]
 name = "pipe_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [-0.01, 0.49]
+output_ns = [-0.035, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

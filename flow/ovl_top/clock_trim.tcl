@@ -278,8 +278,10 @@ set setup_before [worst_slack -max -corner slow]
 
 # The margin covers the router's extraction against sign-off's, and the budgets of the top's ports,
 # which count from the mean clock arrival of the top's registers here but of all registers in flat
-# timing; the two differ by 15 to 20 ps while the partitions' registers are not aligned with the top's.
-set trim_setup_margin 25
+# timing. The top's registers are aimed at the partitions' spine-port registers, which stand 11 ps
+# after the partitions' mean at SS, so flat timing reads the result ports about that much tighter
+# (flat setup -2.4 ps on res_p4_data at a margin of 25 ps).
+set trim_setup_margin 40
 if {$setup_before < $trim_setup_margin} {
   repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin $trim_setup_margin
 }

@@ -95,7 +95,9 @@ set trim_sample 12
 set trunk_setup_allowance 20
 
 # repair behind the tree: SS for setup, FF for hold
-set hold_margin 10
+# Hold keeps 15 ps, since flat timing reads the descriptor inputs of the partitions about 8 ps
+# tighter than the partitions' views do (flat hold +2.0 ps at FF at a margin of 10 ps).
+set hold_margin 15
 set hold_buffer_percent 30
 
 # routing: the plan's limit on signals past the keep-out
