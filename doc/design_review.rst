@@ -3,8 +3,9 @@ Novarupta-OVL design review
 
 The review was made on the plan and the requirements alone by readers outside the design, who worked
 concrete cases through the plan and reported only faults they could show, and later work that
-changes the architecture gets the same review. Rows R1 to R19 come from the review of the first plan
-and rows S1 to S5 from the review of the revised plan. Sections named in the fix column are those of
+changes the architecture gets the same review. Rows R1 to R19 come from the review of the first plan,
+rows S1 to S5 from the review of the revised plan, and rows T1 to T5 from the review of the designed
+clock structure of the top and the placement of the clamps. Sections named in the fix column are those of
 the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs are those of
 the specification (Verification), and run records are named by their titles. A row is closed when
 its run passes.
@@ -214,3 +215,47 @@ are still open.
        empty, so every accepted descriptor returns its result first (Power domains and
        sequencing).
      - bench run power
+   * - T1
+     - serious
+     - The pads make each column's mean arrival at the top's spine-port registers equal the
+       partitions' mean, but neither spread is bounded. The partition's registers at its spine
+       ports span 297.5 to 324.3 ps at SS, so a top register at the late end of its tree and a
+       ``u_pipe5`` register at the early end of its own can be 23 ps apart with the means equal.
+     - The top's registers of a column form one tree below the pads, which the tree builder keeps
+       within 8 ps. The partition's registers at the spine ports cannot take a branch of their own,
+       because 217 of the 380 stand behind clock gates, so their spread stays and the 15 ps rule is
+       checked pair by pair (Clocking).
+     - flat timing at SS and FF, pair by pair. Open while the pairs exceed 15 ps.
+   * - T2
+     - moderate
+     - Two of the top's registers on either side of a column border share only the trunk's middle
+       buffer, so about 0.39 ns of clock path at SS is not common, and 5% OCV costs up to 39 ps of
+       setup and 22 ps of hold on each such path.
+     - Accepted with the figures of the routed top and of sign-off, which time these paths with the
+       derates and clock reconvergence (Clocking).
+     - routed setup and hold of the top, sign-off slack, flat timing
+   * - T3
+     - moderate
+     - With the result clamp register in the south strip, its clock, scan input and scan output
+       cross the partition row, 164.5 um with no row to buffer in, so the clock slew at the
+       register nears the 60 ps limit and the scan hop from the spine misses setup (placement of
+       the layout with the register in the strip, -309.8 ps on the scan input behind it).
+     - The result clamp registers stay in the spine. Only their enable crosses, into a buffer tree
+       that the repair builds among the clamps in the strip, and the clamps stand in a band by the
+       partition's edge (Power domains and sequencing).
+     - routed setup of ``res_p4`` to ``res_p7``, sign-off clocks and slack
+   * - T4
+     - moderate
+     - The result budget counts from the mean of all the top's registers, but the pads align only
+       the spine-port registers of a column, and the tree allows 20 ps within a column.
+     - Every register of a column is on the same padded tree, and each column without spine-port
+       registers is padded to the mean of the others (Clocking).
+     - flat timing, which times the result ports from the partitions' registers
+   * - T5
+     - minor
+     - Synthesis merges most clamps into other gates (AO32, AO221, OA21), so the cell at the pin is
+       not an AND gate, and some outputs reach two such cells.
+     - The merged gate ignores the switched input while the enable is low, which is what isolation
+       asks. The power intent check follows every switched bit to each cell that it reaches and
+       requires exactly that, and the cells stand in the band by the pin.
+     - power intent check of the final netlist

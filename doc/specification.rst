@@ -25,20 +25,23 @@ and placed eight times in the top ``ovl_top``.
      - Module
      - Instances
      - Supply
-     - Cell estimate
+     - First estimate
      - Cells synthesized
+     - Cells in the final layout
    * - partition
      - ``ovl_pipe``
      - ``u_pipe0`` to ``u_pipe7``
      - VDD for 0 to 3, VDD_SW for 4 to 7
      - 25,000 each
-     - 15,136 each
+     - 15,124 and 12 macros each
+     - 21,033 each
    * - top
      - ``ovl_top``
      - one
      - VDD
      - 15,000
-     - about 27,400 to 27,955
+     - 27,955
+     - 42,345
 
 VDD_SW is turned off by the board's regulator for the 1.6 Tb/s product, and pipes 0 to 3 then carry
 the traffic alone. Both rails have the same voltage and VSS is shared.
@@ -54,8 +57,8 @@ The parameter ``MAC_WAYS`` sets the number of MAC ways, each one 256x128 macro. 
 with 3 to 6 accepted, and is 6. The first synthesis gave 13,055, 13,742 and 15,136 cells at 3, 4 and
 6 ways, and 6 came nearest the estimate of 25,000 cells (run record "ovl_pipe: six MAC ways"). A
 partition therefore holds 12 macros and the design 96, where the requirements speak of about 80 at
-the planned 4 ways. Figures in this document are for 6. The cell counts of both levels are discussed
-under Budgets.
+the planned 4 ways. Figures in this document are for 6. The cell counts replace the first estimates
+as the planned sizes of both levels, and they are broken down by unit under Cell counts.
 
 Two clocks are used. ``core_clk`` runs at 1.06 GHz (0.943 ns) and clocks the pipes and almost all of
 the top. ``hclk`` runs at 500 MHz (2.0 ns), is asynchronous to ``core_clk`` and clocks only the AHB
@@ -213,28 +216,38 @@ in-order ``OP_IN_SERVICE`` for each returning pipe whose service bit is set.
 Clocking
 --------
 
-``core_clk`` enters on the west edge and is distributed by the top's tree along the spine. The tree
-reaches each partition's clock pin early by that partition's insertion delay, taken from its timing
-view, so that the registers on both sides of each spine port are within 15 ps of each other at each
-corner. The partition clocks of pipes 4 to 7 pass a clock gate (``ovl_clock_gate``) at the top,
-which the power sequencer closes at power-down. The gate is part of the top's tree, so its delay
-counts in the early arrival at the partition pin. The SRAM clock pins are on the register tree.
+``core_clk`` enters on the west edge. A trunk of BUFx12f buffers runs from the pin along the spine,
+with a repeater at least every 110 um, and splits as an H-tree, first at the middle of the die and
+then midway between each pair of columns, into one tap for each column of partitions. The taps
+stand on the columns' clock pin lines, so every tap sees the same wires and the same buffers from
+the pin. Where the analog keep-out crosses the middle of the spine, the trunk runs midway between
+the keep-out and the north row, so that no branch detours around it.
 
-Port budgets at both levels count from the mean clock arrival at the registers of that level. The
-top's clock trunk delay to a partition is therefore inside the budget only if the partition's
-registers are aligned with the top's registers by the 15 ps rule above. Sign-off of each level alone
-cannot see this, so flat timing across the hierarchy at SS and FF checks it.
+Each tap drives three loads. The north partition's clock pin is reached through a buffer beside the
+pin, the south partition's through its clock gate (``ovl_clock_gate``) beside its pin, and the top's
+registers of that column through a root buffer, below which the tree builder makes the column's
+register tree. A register belongs to the column whose pin line is nearest to it. The gate and the
+buffer of a column are sized together, from the gates and buffers of one to three and one to six
+drives in the RVT and LVT flavours, so that the registers at the spine ports of both partitions are
+reached at the same time at SS and at FF. The slew at the pin counts, since it moves the latency
+inside the partition.
 
-As built, routing adds skew that the tree could not foresee. After routing and a trim of the
-threshold flavours of the clock cells, the registers on the two sides of the spine ports are 26.9 ps
-apart at SS and 25.9 ps at FF (run record "ovl_top: clock tree, routing and GDS", Clock tree), so
-the 15 ps rule is missed. A later trim gives 12.8 ps at SS and 18.1 ps at FF (run record
-"ovl_top: sign-off"). The second layout, with the denser M7 straps over the partitions, reads
-28.8 ps at SS and 19.5 ps at FF after the trim, since the tree brings the clock pin of ``u_pipe5``
-8 to 14 ps before the others, and the flat timing check, which pairs the registers port by port,
-reads 39.4 ps at SS and 25.4 ps at FF (run record "ovl_top: second layout, denser M7 over the
-partitions"), so the rule is still missed. The top's own port budgets keep 25 ps of setup margin
-for the difference (trim stage), and flat timing passes setup and hold.
+The partition's registers at its spine ports are those that its spine inputs reach and those that
+reach its spine outputs, 380 in all. Their mean clock latency at each corner is written beside the
+partition's timing view of that corner, from the same session, and the top reads it there. Every
+column's register tree is then padded between its root and the tree, with BUFx6f buffers, until the
+top's registers in it at spine ports are on average as late as the partition registers at the other
+end of those ports at SS. The pads then take the LVT or SLVT flavour, and the one next to the root
+another size, so that the same holds at FF as closely as the choice allows. The two trees scale
+differently between the corners, because the partition's tree and the top's pads have different
+mixes of flavours and wire, so a pad flavour is the means to make them track.
+
+The registers on the two sides of each spine port must be within 15 ps of each other at each
+corner. Port budgets at both levels count from the mean clock arrival at the registers of that
+level, so the top's clock delay to a partition is inside the budget only if this rule holds. Sign-off
+of each level alone cannot see it, so flat timing across the hierarchy at SS and FF checks it pair by
+pair, and the flow reports it after the tree and after routing against each partition's mean latency
+at its spine ports.
 
 ``hclk`` clocks only the AHB slave, and its tree is local to the west end of the spine. Signals
 between ``hclk`` and ``core_clk`` are limited to the request and acknowledge of the handshake, each
@@ -289,6 +302,16 @@ power switch cells. The UPF describes both domains and names the clamps as the i
 VDD_SW outputs, clamping to 0 and powered from VDD. No level shifters are needed because both rails
 have the same voltage, and no state is retained because a returning pipe is restored by the sweep.
 The clamp register resets to clamped, so the clamp enable is known before anything else acts.
+
+Every output of ``u_pipe4`` to ``u_pipe7`` goes straight from the partition pin to its clamp, with
+no buffer on the way, since an always-on buffer there would see a floating input while the rail is
+off. The layout keeps the clamps in a 2.7 um band just outside the partition, along the spine edge
+for the spine outputs and in the south strip for the results, and marks the nets up to the clamps
+so that no repair step buffers them. The result clamp registers stay in the spine, because their
+clock and scan nets would cross the partition row with no row to buffer in. Each drives only its
+clamps, since the sequencer's status is taken from the equal spine clamp registers, so its enable
+crosses the row once, into a buffer tree among the clamps. The power intent check holds the final
+netlist to this, bit by bit.
 
 Power-down runs four steps when software clears ``PWR_CTRL`` bit 0.
 
@@ -590,9 +613,12 @@ Budgets
    * - result at the partition
      - 0.57 ns
      - 0.348 ns
-   * - spine ports, each side
+   * - spine ports at the top
      - 0.47 ns
      - 0.448 ns
+   * - spine ports at the partition
+     - 0.49 ns
+     - 0.428 ns
    * - AHB, each way on ``hclk``
      - 0.9 ns
      - 1.075 ns
@@ -605,33 +631,291 @@ pipes 4 to 7, the clamp, and for all pipes the port buffer and wire, taken as 0.
 partition's output budget is 0.47 + 0.10 = 0.57 ns and it keeps 0.348 ns for the result register's
 clock-to-output and its wire. A clamp and a port buffer are estimated at about 90 ps at SS in RVT.
 
-Spine-facing ports are registered on both sides, with 0.47 ns outside each. A path from a register
-on one side to a register on the other then uses at most 2 x 0.448 + 0.025 = 0.921 ns, which leaves
-22 ps of the period for the 15 ps alignment between the registers. Hold on spine ports is budgeted
-with a minimum outside delay of 0 at both levels and checked flat at FF.
-
-Partitions were estimated at 25,000 cells and the top at 15,000. At the top, the port buffers alone
-are 8 x (257 + 65) = 2,576, one for each descriptor and result port bit. The clamps are 303 per
-switched pipe (result 65, ``bc_credit`` 1, learn 90, read-back 129, ``mbist_done`` 1, ``mbist_fail``
-12, ``pipe_ready`` 1, ``scan_out`` 4), so 4 x 303 = 1,212.
-
-The partition's synthesis at 6 ways gives 15,136 cells (run record "ovl_pipe: six MAC ways"), and
-the routed partition holds 21,043 cells without fill, hold buffers and the clock tree included (run
-record "ovl_pipe: clock tree, routing and GDS"), both below the estimate. The top's synthesis gives
-about 27,400 to 27,955 standard cells over the recent revisions of the RTL (``make synth``, not yet
-in a run record), nearly twice the estimate. The clamps are in the RTL and are counted there, but
-the port buffers are not, since the flow adds them at placement, so the placed top is larger still.
-The excess lies in the top's registers, of which synthesis gives 7,327 (about 2,100 um2). The
-learning queues hold 1,464 of them, the registers at the read-back ports 1,048, the pending-insert
-table 769, the broadcast trunk 594, the command and restore logic 563, the insert engine and the
-merge of learn requests about 770, and the register block 1,487 (the copy of the local VTEP
-addresses, the counters and the table-access data). Most of them follow from the plan's own rules:
-every spine port is registered at the top, each pipe has a two-entry learning queue, and the top
-keeps the configuration that the restore sweep copies.
+Spine-facing ports are registered on both sides. With 0.47 ns outside each, a path from a register
+on one side to a register on the other uses at most 2 x 0.448 + 0.025 = 0.921 ns, which leaves 22 ps
+of the period for the 15 ps alignment between the registers. The designed clock trunk brought the
+registers at the two ends of a port to within 32.9 ps at SS and 23.9 ps at FF pair by pair (flat
+timing of the third top layout), so the alignment is missed by up to 17.9 ps, and the partition's
+spine budgets give up that excess with margin. Its spine inputs and outputs take 0.49 ns outside,
+20 ps more, and their hold budgets widen by 10 ps, to a minimum outside delay of -10 ps on inputs
+and -35 ps on outputs, where the outputs already held 25 ps for the top's capturing registers. The
+top keeps its 0.47 ns and checks hold with its partitions' views, and flat timing checks both.
 
 SLVT cells are at most 28% of the cells at each level. After routing they are 2.50% in the partition
 (run record "ovl_pipe: clock tree, routing and GDS"). Partitions use M1 to M6. The top routes
 signals on M1 to M7 and uses M8 and M9 for power only.
+
+Cell counts
+~~~~~~~~~~~
+
+The first estimates were 25,000 cells per partition and 15,000 at the top. The measured counts
+replace them as the planned sizes: 15,124 synthesized and 21,033 in the final layout per partition,
+and 27,955 synthesized and 42,345 in the final layout at the top. The design then holds 8 x 21,033 +
+42,345 = 210,609 cells and 96 macros, where the requirements speak of about 215,000 cells and 80
+SRAMs.
+
+Counts are of standard cells. Macros and partition instances are not counted, and neither are fill,
+decap and tap cells. The final counts include the cells that the layout adds: port, repair and hold
+buffers and the clock tree. All figures below come from the synthesized netlists
+(``build/<level>/synth/<level>.v``) and the final netlists (``build/<level>/final/<level>.v``) of
+the build at commit a9439db, whose RTL is that of the freeze at c17f634. The placed netlists of the
+same build (``build/<level>/4_place.v``) hold 17,169 cells in the partition and 34,694 at the top.
+The tables are printed by ``scripts/unit_cells.py`` and are redone on the release build with::
+
+    python3 scripts/unit_cells.py build/ovl_pipe/synth/ovl_pipe.v build/ovl_pipe/final/ovl_pipe.v \
+      build/ovl_top/synth/ovl_top.v build/ovl_top/final/ovl_top.v
+
+The netlists keep the hierarchy only in the names of registers and clock gates. The script gives
+every other cell to the unit whose registers or macros its output reaches, so the VNI compare, for
+example, counts with the partition's stage registers that take its result. A cell that reaches the
+registers of several units goes to the unit that drives it, if only one does, and is counted as
+shared otherwise. A cell between a port and a partition pin counts as a port feedthrough, and a
+two-input gate with one input from an output of ``u_pipe4`` to ``u_pipe7`` counts as a clamp.
+
+.. list-table:: Cells of ``ovl_top`` by unit
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Synthesized
+     - Final layout
+     - What it holds
+   * - learning queues (``u_table_ctrl.queues``)
+     - 1,464
+     - 3,004
+     - 4,468
+     - 6,634
+     - two 89-bit entries per pipe (1,424 flops) and their write selection
+   * - read-back (``u_readback``)
+     - 1,048
+     - 1,900
+     - 2,948
+     - 4,806
+     - four 128-bit merge nodes along the spine and a four-row buffer (1,024 flops)
+   * - insert engine (``u_engine``)
+     - 343
+     - 2,426
+     - 2,769
+     - 2,934
+     - the key, its six way hashes, the displacement path of up to eight moves
+   * - pending-insert table (``u_pending``)
+     - 769
+     - 1,985
+     - 2,754
+     - 2,866
+     - eight entries of 57-bit key, 32-bit VTEP and flags, and the match of each request
+   * - broadcast driver (``u_broadcast``)
+     - 594
+     - 1,350
+     - 1,944
+     - 3,588
+     - four 143-bit trunk stages (572 flops) and the choice among the message sources
+   * - command service (``u_command``)
+     - 563
+     - 1,223
+     - 1,786
+     - 1,930
+     - table commands, and the second copy of the configuration (560 flops)
+   * - learn merge (``u_merge``)
+     - 422
+     - 1,358
+     - 1,780
+     - 2,267
+     - four 89-bit merge nodes (356 flops) and the grant among pipes
+   * - service mask, credits, restore sweep, schedule
+     - 158
+     - 815
+     - 973
+     - 1,037
+     - mask and service state, eight credit counters, sweep row counters
+   * - shared within table control
+     - 0
+     - 750
+     - 750
+     - 978
+     - mostly the compare of the merged learn request with the pending keys
+   * - table control (``u_table_ctrl``), in all
+     - 5,361
+     - 14,811
+     - 20,172
+     - 27,040
+     -
+   * - register block (``u_regs``)
+     - 1,487
+     - 4,512
+     - 5,999
+     - 6,525
+     - the configuration as software reads it (560 flops), 13 event counters of 32 bits (442 flops
+       with their event and carry registers), table-access data (384 flops), the read selection
+   * - memory BIST access (``u_mbist_access``)
+     - 241
+     - 270
+     - 511
+     - 875
+     - done and 12 fail bits per pipe, start and status
+   * - AHB slave and bridge (``u_ahb_slave``, ``u_ahb_bridge``)
+     - 195
+     - 520
+     - 715
+     - 1,095
+     - the transfer on ``hclk``, the handshake and its held address and data
+   * - power sequencer (``u_power_seq``)
+     - 39
+     - 147
+     - 186
+     - 306
+     - state, counters, eight clamp registers, the ``vdd_sw_good`` synchronizer
+   * - clamps
+     - 0
+     - 324
+     - 324
+     - 324
+     - clamp gates that stand alone (see below)
+   * - reset synchronizers, partition clock gates, shared
+     - 4
+     - 43
+     - 47
+     - 483
+     -
+   * - port feedthroughs
+     - 0
+     - 1
+     - 1
+     - 5,697
+     - port buffers and hold buffers between the ports and the partitions
+   * - total
+     - 7,327
+     - 20,628
+     - 27,955
+     - 42,345
+     -
+
+Table control alone takes 20,172 of the 27,955 synthesized cells, more than the whole first
+estimate, and the register block takes another 5,999. The estimate was not built up from the units,
+and it leaves out registers that the plan itself requires:
+
+* the two-entry learning queue of each pipe, 16 entries of 89 bits (1,424 flops),
+* the register before every pair of partitions in the broadcast trunk, the learn merge and the
+  read-back merge, and the read-back buffer (1,952 flops),
+* the keys, VTEPs and flags of the pending table, each key compared with every request (769 flops),
+* the configuration twice, once in the register block for software to read and once in command
+  service for the restore sweep to send to returning pipes (560 flops each),
+* the event counters and table-access data of the register block (826 flops).
+
+These make 6,091 of the 7,327 flops. The selection and comparison logic around them makes most of
+the other cells, and the register block's read selection over about 60 words is most of its 4,512.
+
+The clamps are 1,212 bits in the RTL (303 per switched pipe), as the plan estimated. Only 324 of them
+stand as gates of their own: the results (260), ``mbist_fail`` (48), ``scan_out`` (12) and
+``rb_valid`` (4). Synthesis merged the other 888 into the cells that take the clamped bits, mostly
+the write selection of the learning queues and the OR of the read-back merge, at almost no cost: the
+queue of a switched pipe has one cell more than that of pipe 0. The plan's 2,576 port buffers are not
+in the synthesized netlist, since placement adds them (2,577 between the ports and the partitions
+and 50 at the other ports).
+
+The final layout adds 14,391 cells to the 27,954 synthesized cells that remain: 6,564 repair buffers,
+4,871 hold buffers, 2,627 port buffers and 329 clock buffers. The repair buffers lie mostly on the
+nets that span the spine (broadcast trunk 1,584, read-back 1,437, learning queues 1,100). Of the hold
+buffers, 2,996 lie between the ports and the partitions, most of them at the result ports, whose
+output delay is 0 for hold from the mean clock arrival at the registers, and 1,049 at the learning
+queues.
+
+.. list-table:: Cells of ``ovl_pipe`` by unit
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Synthesized
+     - Final layout
+     - What it holds
+   * - MAC lookup (``u_mac``)
+     - 432
+     - 4,928
+     - 5,360
+     - 6,754
+     - compare of six 128-bit rows with the 57-bit key in slots A and B, way priority, learn decision
+   * - pending shadow (``u_mac.u_pending``)
+     - 720
+     - 36
+     - 756
+     - 1,219
+     - eight entries of key and VTEP (their compare counts with the MAC lookup)
+   * - table port (``u_table_port``)
+     - 726
+     - 1,331
+     - 2,057
+     - 2,858
+     - four 143-bit queue entries (572 flops), macro write data, the 128-bit read-back register
+   * - descriptor, stage, result and broadcast input registers
+     - 930
+     - 1,644
+     - 2,574
+     - 4,561
+     - the pipeline outside the lookup units, with the stage clock gates
+   * - hash (at its stage 1 and 2 registers)
+     - 192
+     - 797
+     - 989
+     - 1,120
+     - H3 of both inner MACs for six ways
+   * - tunnel lookup (``u_tunnel``)
+     - 560
+     - 128
+     - 688
+     - 1,018
+     - 16 local VTEP addresses in flops, UDP port registers
+   * - VNI lookup (``u_vni``)
+     - 0
+     - 107
+     - 107
+     - 174
+     - the logic at its macros' inputs
+   * - endpoint lookup (``u_endpoint``)
+     - 32
+     - 196
+     - 228
+     - 296
+     - the VTEP key register and the logic at its macros' inputs
+   * - ECMP selection (``u_ecmp``)
+     - 113
+     - 379
+     - 492
+     - 594
+     - member offset multiply and address
+   * - status counters (``u_stats``)
+     - 160
+     - 583
+     - 743
+     - 853
+     - five 32-bit counters
+   * - memory BIST (``u_mbist``)
+     - 31
+     - 1,018
+     - 1,049
+     - 1,181
+     - March C- over 12 macros: address, data and compare of every read word, fail bits
+   * - shared between units
+     - 0
+     - 81
+     - 81
+     - 405
+     -
+   * - total
+     - 3,896
+     - 11,228
+     - 15,124
+     - 21,033
+     -
+
+The partition stays below its estimate, at 60% of it synthesized and 84% in the final layout. Its
+tables are in the 12 macros, so its logic is the compare, hashing and selection around them and
+the pipeline registers. The MAC lookup with its pending shadow is 6,116 cells, 40% of the
+synthesized partition, because each of slots A and B compares six 128-bit rows with the key in one
+cycle. The final layout adds 6,007 cells and its repair removes 98: 3,337 hold buffers (at the
+descriptor register 747, at the MAC lookup and its shadow 972, at the table port 433 and at the
+broadcast input register 363), 1,528 repair buffers, 656 port buffers and 486 clock buffers.
 
 Verification
 ------------

@@ -27,4 +27,6 @@ Run                                           Stage     WNS (ns) TNS (ns) Hold (
 `ovl_top layout 2 <ovl_top_layout2.rst>`_     routed    -0.041   -1.368   +0.010    0        0   5,892
 `ovl_top trim 2 <ovl_top_layout2.rst>`_       trim      +0.025   0.000    +0.009    0        0   5,892
 `ovl_top sign-off 2 <ovl_top_signoff.rst>`_   sign-off  +0.054   0.000    +0.007    0        0   5,892
+`ovl_top layout 3 <ovl_top_layout3.rst>`_     routed    -0.009   -0.149   +0.011    0        0   5,830
+`ovl_top trim 3 <ovl_top_layout3.rst>`_       trim      +0.024   0.000    +0.011    0        0   5,830
 ============================================= ========= ======== ======== ========= ======== === ===============
