@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=power",
       "+test=service",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

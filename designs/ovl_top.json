@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=power",
       "+test=service",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

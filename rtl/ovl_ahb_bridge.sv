@@ -114,7 +114,7 @@ module ovl_ahb_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if (state == BRIDGE_IDLE) begin
+    if (take) begin
       ack_error <= 1'b0;
     end else if (state == BRIDGE_BUSY && access_done) begin
       ack_rdata <= access_rdata;

@@ -54,6 +54,8 @@ module ovl_ahb_slave (
   logic              address_phase;
   logic              transfer_bad;
   logic              link_done;
+  logic [31:0]       wdata;
+  logic [1:0]        data_age;
 
   // crossings from core_clk
   ovl_sync #(.WIDTH(1)) u_ack_sync (
@@ -103,6 +105,12 @@ module ovl_ahb_slave (
       pending <= 1'b0;
       error_tail <= 1'b0;
       hrdata <= '0;
+    end else if (!hrst_n && address_phase) begin
+      // the master may leave reset before the synchronized reset ends, so its access replaces the held one
+      hreadyout <= 1'b0;
+      hresp <= transfer_bad;
+      error_tail <= transfer_bad;
+      pending <= !transfer_bad;
     end else begin
       if (error_tail) begin
         hreadyout <= 1'b1;
@@ -139,9 +147,25 @@ module ovl_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (address_phase && !pending && !error_tail) begin
+    if (address_phase && ((!pending && !error_tail) || !hrst_n)) begin
       addr <= haddr[11:2];
       write <= hwrite;
+    end
+  end
+
+  // A write's data is held from its first data cycle and its request waits three edges more, so
+  // that a write cut by hresetn in its data phase never leaves with undefined data.
+  always_ff @(posedge hclk) begin
+    if (pending && data_age == 2'd0) begin
+      wdata <= hwdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n || !pending) begin
+      data_age <= '0;
+    end else if (data_age != 2'd3) begin
+      data_age <= data_age + 2'd1;
     end
   end
 
@@ -186,7 +210,7 @@ module ovl_ahb_slave (
           end
         end
         LINK_IDLE: begin
-          if (pending && !error_tail && !ack_sync) begin
+          if (pending && !error_tail && !ack_sync && (data_age == 2'd3 || !write)) begin
             req <= 1'b1;
             link_state <= LINK_BUSY;
           end
@@ -214,11 +238,11 @@ module ovl_ahb_slave (
   always_ff @(posedge hclk) begin
     if (link_state == LINK_SETTLE && quiet && core_up_sync) begin
       req_flush <= 1'b1;
-    end else if (link_state == LINK_IDLE && pending && !ack_sync && core_up_sync) begin
+    end else if (link_state == LINK_IDLE && pending && !ack_sync && core_up_sync && (data_age == 2'd3 || !write)) begin
       req_flush <= 1'b0;
       req_addr <= addr;
       req_write <= write;
-      req_wdata <= hwdata;
+      req_wdata <= wdata;
     end
   end
 

@@ -7,7 +7,7 @@ import pathlib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-BENCH_RUNS = ["workload", "learning", "flood", "ecmp", "ahb", "resets", "power", "service", "mbist"]
+BENCH_RUNS = ["workload", "learning", "flood", "ecmp", "ahb", "resets", "power", "service", "mbist", "crossing"]
 MACROS = ["fakeram7_256x34", "fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32", "fakeram_256x64"]
 
 

@@ -2783,6 +2783,125 @@ package ovl_bench_pkg;
         check_pipe_counters(p);
     endtask
 
+    // test: cases of the clock-crossing model, each a failure of the crossing as built
+
+    task crossing_address(bit write, bit [31:0] addr);
+      @(negedge vif.hclk);
+      vif.ahb_hsel = 1;
+      vif.ahb_htrans = 2'b10;
+      vif.ahb_haddr = addr;
+      vif.ahb_hwrite = write;
+      vif.ahb_hsize = 3'd2;
+      forever begin
+        #0.8;
+        if (vif.ahb_hreadyout === 1'b1)
+          break;
+        @(negedge vif.hclk);
+      end
+      @(negedge vif.hclk);
+      vif.ahb_hsel = 0;
+      vif.ahb_htrans = 2'b00;
+    endtask
+
+    task crossing_data(output bit [31:0] rdata, output int status);
+      int waits = 0;
+      status = AHB_OKAY;
+      forever begin
+        #0.8;
+        if (vif.ahb_hreadyout === 1'b1) begin
+          rdata = vif.ahb_hrdata;
+          if (vif.ahb_hresp === 1'b1)
+            status = AHB_ERROR;
+          break;
+        end
+        @(negedge vif.hclk);
+        waits++;
+        if (waits > 2000) begin
+          fail("crossing: data phase never completed");
+          status = AHB_ABORT;
+          break;
+        end
+      end
+    endtask
+
+    task test_crossing();
+      bit [31:0] value;
+      int status;
+      start_run();
+
+      // a write whose first data cycle meets hresetn (ahb_cut_write_data)
+      note("a write whose first data cycle meets hresetn");
+      reg_write(A_TBL_WDATA, 32'h1111_1111);
+      ahb_busy = 1;
+      repeat (10) @(negedge vif.hclk);
+      crossing_address(1, A_TBL_WDATA);
+      vif.hresetn = 0;
+      vif.ahb_hwdata = 32'hdead_beef;
+      repeat (4) @(negedge vif.hclk);
+      vif.hresetn = 1;
+      repeat (40) @(negedge vif.hclk);
+      ahb_busy = 0;
+      reg_read(A_TBL_WDATA, value);
+      if (value == 32'hdead_beef)
+        fail("write cut by hresetn was carried out with the data on ahb_hwdata during the reset");
+      forget_ahb_cache();
+
+      // the first read after a short hresetn, with the bus ready from the default slave
+      // (ahb_hresetn_three_edges). The reset synchronizer may take the first low sample of a
+      // three-edge pulse as high, so the slave sees the two-edge pulse that is driven here.
+      note("the first read after hresetn, with the bus ready from the default slave");
+      reg_write(A_TBL_WDATA, 32'h3333_3333);
+      ahb_busy = 1;
+      crossing_address(0, A_TBL_WDATA);
+      vif.hresetn = 0;
+      vif.other_slave = 1;
+      vif.other_hready = 1;
+      repeat (2) @(negedge vif.hclk);
+      vif.hresetn = 1;
+      vif.ahb_hsel = 1;
+      vif.ahb_htrans = 2'b10;
+      vif.ahb_haddr = A_ID;
+      vif.ahb_hwrite = 0;
+      @(negedge vif.hclk);
+      vif.other_slave = 0;
+      vif.ahb_hsel = 0;
+      vif.ahb_htrans = 2'b00;
+      crossing_data(value, status);
+      if (status != AHB_OKAY || value != 32'h4f56_4c01)
+        fail($sformatf("first read after hresetn: status %0d data %h", status, value));
+      repeat (40) @(negedge vif.hclk);
+      ahb_busy = 0;
+
+      // core_rst_n as a refused read is acknowledged (ahb_refusal_at_core_reset)
+      note("core_rst_n as a refused read is acknowledged");
+      for (int delay = 0; delay < 32; delay++) begin
+        for (int k = 0; k < 50; k++) begin
+          ahb_transfer(0, A_ID, 32'h0, 3'd2, 0, value, status);
+          if (status == AHB_OKAY)
+            break;
+        end
+        if (status != AHB_OKAY)
+          fail($sformatf("crossing: no access completes before reset %0d", delay));
+        ahb_busy = 1;
+        crossing_address(0, 32'h008);
+        fork
+          begin
+            repeat (delay) @(posedge vif.core_clk);
+            #0.1;
+            vif.core_rst_n = 0;
+            repeat (16) @(posedge vif.core_clk);
+            vif.core_rst_n = 1;
+          end
+          crossing_data(value, status);
+        join
+        ahb_busy = 0;
+        if (status == AHB_OKAY)
+          fail($sformatf("unmapped read answered OKAY with core_rst_n %0d core cycles after its address phase", delay));
+        wait_cycles(20);
+      end
+      model_core_reset();
+    endtask
+
     // test: power down and up at full rate with learning, loss of good
     task test_power();
       bit [31:0] value;
@@ -3261,6 +3380,7 @@ package ovl_bench_pkg;
         "ecmp": test_ecmp();
         "ahb": test_ahb();
         "resets": test_resets();
+        "crossing": test_crossing();
         "power": test_power();
         "service": test_service();
         "mbist": test_mbist();
