@@ -10,6 +10,14 @@ requests, closed by a small top that turns those requests into messages. ``make 
 rumur outside CI. Each run writes its verifier, its C code and its log under ``build/model/``. The
 verifier's C is compiled with ``-O2 -mcx16`` and runs on 4 threads.
 
+A third model, ``ahb_crossing.m``, holds the AHB slave and its bridge to ``core_clk`` cycle by cycle,
+with both synchronizers of the handshake and resets of either domain at any edge. It checks that no
+access is completed by another access's acknowledge, that no write is lost, carried out twice or
+carried out with data that is not its own, that no read returns another access's data, and that every
+access is answered. ``make model-ahb`` runs it, and ``make model`` includes it. Its sizes, results, the
+three faults that it found in the RTL and what it leaves out are given in the Novarupta-OVL
+specification (Resets, Crossing model).
+
 A run passes only when the verifier prints that no error was found. A time-out, a compile failure or
 a constant that the run cannot set fails it. Every broken rule below is run with ``BROKEN`` set, and
 it must fail, so the make target shows that each property can fail.
@@ -107,9 +115,9 @@ The checks are:
 Results
 -------
 
-Measured with ``make model`` on 4 threads. The whole target takes about 5 minutes. State counts of the
-failing runs vary a little between runs, because the threads reach the first error in a different
-order.
+Measured with ``make model`` on 4 threads. The two models take about 5 minutes, and the crossing
+model about 10 more. State counts of the failing runs vary a little between runs, because the threads
+reach the first error in a different order.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +201,8 @@ What the models leave out
   the design review in which a path visits a slot twice and loses an entry needs 3 ways and is not
   reproduced. The model's path search keeps the rule that forbids it.
 * The insert engine's reads are one message that returns the whole table, not one read per way.
-* Stages 0 to 3 and 6 to 11 are delays that hold no protocol state and are not modelled. Memory BIST,
-  scan and the AHB clock crossing are not modelled.
+* Stages 0 to 3 and 6 to 11 are delays that hold no protocol state and are not modelled. Memory BIST
+  and scan are not modelled, and the AHB clock crossing has a model of its own.
 * Liveness is checked as reachability: from every state some continuation drains learning. Fairness
   of the engine is checked separately by the bound on how often a waiting entry is passed over.
 

@@ -293,6 +293,192 @@ table is then still empty.
 
 The exact outcomes are given in the Novarupta-OVL interface (Clocks and resets).
 
+Crossing model
+~~~~~~~~~~~~~~
+
+The AHB crossing is checked with rumur by a Murphi model of the slave and the bridge, described
+with the other models in Protocol models. It holds their registers under their RTL names, with one
+rule for each ``hclk`` edge and one for each ``core_clk`` edge, and two or three ``core_clk`` edges
+between two ``hclk`` edges, as the two periods allow. Every two-flop synchronizer (request,
+acknowledge, ``core_up``, interrupt and both resets) is modelled flop by flop, and its first flop may
+keep the old value once after its input changes, which adds one cycle at random. Either reset may be
+asserted at any edge, during any part of an access, within a budget of pulses per run. ``hresetn``
+is held low for at least three ``hclk`` edges, the minimum that the Novarupta-OVL integration notes
+(Clocks and resets) give, and ``core_rst_n`` for at least five ``core_clk`` edges.
+
+The AHB master makes reads, writes and transfers that must be refused (not a word), and it may start
+one in the first cycle after ``hresetn`` rises. While the slave has no data phase, ``ahb_hready`` comes
+from the default slave and is high. The master drives no write data while it is in reset. The register
+block takes any number of cycles, may carry out a write before it answers, and answers OKAY or ERROR.
+Addresses and data carry the number of the access that drove them, so a value that reaches the wrong
+access is seen. The checks are:
+
+* A read returns its own data, and an OKAY response follows an OKAY answer of the register block to
+  that same access, so no access is completed by an earlier access's acknowledge.
+* A write reported OKAY was carried out exactly once, and no write is carried out twice or with data
+  that is not its own, a write cut by ``hresetn`` included.
+* ERROR goes only to a refused transfer, to an access that the register block refused, and to an
+  access during which the core side was not up, and it always has its first cycle.
+* The request payload holds while the request is high. Neither it nor ``ack_rdata`` and ``ack_error``
+  is sampled at the first edge of the other clock after it changes, since the held buses are bounded
+  by one ``core_clk`` period.
+* ``ahb_irq`` equals the core's interrupt once that has been steady for four ``hclk`` edges.
+* Every access is answered and the handshake returns to idle, with fair choices. Rumur checks this as
+  reachability from every state, and the environment may give up its remaining resets at any state.
+
+The first runs of the model failed on the RTL in three cases, and the RTL was changed for each. The
+testbench run ``crossing`` repeats the three cases on the whole design.
+
+1. A read is in its data phase when ``hresetn`` falls for three ``hclk`` edges. The reset
+   synchronizer can take the first low sample as high, so the slave enters reset only after the
+   master has left it and still holds the read. The master's first transfer, which the default
+   slave's ready lets pass on the bus, was then completed with the old read's response. An address
+   phase seen while ``hrst_n`` is low now replaces the held access, with its own address, kind and
+   response (``ahb_hresetn_three_edges``). The testbench drives a two-edge pulse, which is what the
+   slave sees.
+2. A write's first data cycle meets ``hresetn``. The slave could send the request in the two cycles
+   before its synchronized reset arrived, with the value on ``ahb_hwdata`` during the reset, and the
+   register was written with data that the master never sent. The slave now holds the data of the
+   first data cycle in ``wdata`` and sends a write's request only when ``data_age`` has counted three
+   more ``hclk`` edges, by which time such a reset has dropped the access (``ahb_cut_write_data``).
+   Each write takes three ``hclk`` cycles longer.
+3. The register block refuses an access, and ``core_rst_n`` is asserted while the acknowledge is on
+   its way to the slave. The bridge returned to ``BRIDGE_IDLE`` and cleared ``ack_error`` there,
+   while the slave could still see the synchronized acknowledge, so the access could end with OKAY.
+   ``ack_error`` now clears when the bridge takes a request (``ahb_refusal_at_core_reset``).
+
+Each earlier behaviour stays in the model as a broken rule that must fail (``BROKEN`` 5, 6 and 7).
+The other failing runs remove the flush handshake after a reset, cut either synchronizer of the
+handshake to one flop whose readers may disagree while it settles, leave the acknowledge set when
+the bridge returns to idle, and lower the interrupt bound to three edges. The results below are from
+``make model-ahb`` on 4 threads, which takes about 10 minutes. Liveness is checked only in the two
+liveness runs and in ``ahb_ack_not_cleared``, because rumur's liveness pass runs on one thread.
+
+.. list-table:: Crossing model runs
+   :header-rows: 1
+
+   * - Run
+     - Broken rule
+     - Accesses, ``hresetn`` pulses, ``core_rst_n`` pulses
+     - States
+     - Time
+     - Result
+   * - ``ahb_hresetn``
+     - none
+     - 3, 2, 0
+     - 818,101
+     - 12 s
+     - pass
+   * - ``ahb_resets``
+     - none
+     - 3, 1, 1
+     - 6,690,628
+     - 102 s
+     - pass
+   * - ``ahb_core_resets``
+     - none
+     - 3, 0, 2
+     - 5,566,529
+     - 73 s
+     - pass
+   * - ``ahb_hresetn_liveness``
+     - none
+     - 2, 1, 0
+     - 119,462
+     - 83 s
+     - pass
+   * - ``ahb_core_reset_liveness``
+     - none
+     - 2, 0, 1
+     - 488,783
+     - 83 s
+     - pass
+   * - ``ahb_irq``
+     - none
+     - 1, 1, 1, two interrupt changes, no refused transfer
+     - 8,514,261
+     - 109 s
+     - pass
+   * - ``ahb_hresetn_three_edges``
+     - none
+     - 2, 1, 0
+     - 119,462
+     - 1 s
+     - pass
+   * - ``ahb_cut_write_data``
+     - none
+     - 2, 1, 0
+     - 119,462
+     - 1 s
+     - pass
+   * - ``ahb_refusal_at_core_reset``
+     - none
+     - 2, 0, 1
+     - 488,783
+     - 5 s
+     - pass
+   * - ``ahb_no_flush``
+     - ``BROKEN=1``, no flush handshake
+     - 2, 1, 0
+     - 54,863
+     - 1 s
+     - fails, acknowledge data sampled while it changes
+   * - ``ahb_ack_one_flop``
+     - ``BROKEN=2``, acknowledge synchronizer of one flop
+     - 2, 1, 0
+     - 39,086
+     - 1 s
+     - fails, write carried out twice
+   * - ``ahb_ack_not_cleared``
+     - ``BROKEN=3``, acknowledge not cleared in idle
+     - 2, 1, 0
+     - 64,248
+     - 4 s
+     - fails, liveness
+   * - ``ahb_req_one_flop``
+     - ``BROKEN=4``, request synchronizer of one flop
+     - 2, 1, 0
+     - 21,842
+     - 0 s
+     - fails, access that no request carried
+   * - ``ahb_address_phase_ignored``
+     - ``BROKEN=5``, address phase in reset ignored
+     - 2, 1, 0
+     - 67,753
+     - 1 s
+     - fails, access completed by another access's acknowledge
+   * - ``ahb_no_data_wait``
+     - ``BROKEN=6``, request without the data wait
+     - 2, 1, 0
+     - 45,003
+     - 0 s
+     - fails, write carried out with data that is not its own
+   * - ``ahb_ack_error_idle``
+     - ``BROKEN=7``, ``ack_error`` cleared in idle
+     - 2, 0, 1
+     - 72,227
+     - 0 s
+     - fails, acknowledge data sampled while it changes
+   * - ``ahb_irq_edges_3``
+     - ``IRQ_EDGES=3``, interrupt bound of three edges
+     - 1, 0, 0, two interrupt changes
+     - 2,825
+     - 0 s
+     - fails, interrupt does not follow, so four edges is the exact bound
+
+The three runs named after the cases keep the sizes at which they first failed. They are also
+covered by the larger runs above them. State counts of the failing runs vary a little between runs,
+because the threads reach the first error in a different order.
+
+The model leaves out bursts, IDLE and BUSY transfers, other slaves' wait states and any timing inside a
+clock period beyond the sampling rule above. Table commands and the insert engine are a wait of any
+length. The model is written from the RTL by hand, so a change to the slave or the bridge must be made
+in both. Liveness is checked at two accesses only, because it went past five minutes at three. Runs at
+two accesses with both resets pass with the acknowledge quiet time or the bridge's startup delay cut to
+one cycle, and fail with no quiet time. They pass with one to three and with two to four ``core_clk``
+edges per ``hclk`` period, and fail with one to four, where a short ``core_up`` low lets the request
+payload change while the bridge samples it.
+
 Power domains and sequencing
 ----------------------------
 

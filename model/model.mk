@@ -1,9 +1,9 @@
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 
-.PHONY: model model-messages model-pipeline
+.PHONY: model model-messages model-pipeline model-ahb
 
-model: model-messages model-pipeline
+model: model-messages model-pipeline model-ahb
 
 # environment budgets per run: learn requests, table commands, power events
 model-messages:
@@ -23,3 +23,23 @@ model-pipeline:
 	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh pipeline pipeline_source_without_shadow fail BROKEN=2
 	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh pipeline pipeline_no_steal fail BROKEN=3
 	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh pipeline pipeline_wait_7 fail MAX_WAIT=7
+
+# environment budgets per run: accesses, hresetn pulses, core_rst_n pulses
+model-ahb:
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_hresetn pass ACCESSES=3 HRESETS=2 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_resets pass ACCESSES=3 HRESETS=1 CORE_RESETS=1 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_core_resets pass ACCESSES=3 HRESETS=0 CORE_RESETS=2 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_hresetn_liveness pass ACCESSES=2 HRESETS=1 CORE_RESETS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_core_reset_liveness pass ACCESSES=2 HRESETS=0 CORE_RESETS=1
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_irq pass ACCESSES=1 HRESETS=1 CORE_RESETS=1 IRQ_EVENTS=2 BAD_TRANSFERS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_hresetn_three_edges pass ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_cut_write_data pass ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_refusal_at_core_reset pass ACCESSES=2 HRESETS=0 CORE_RESETS=1 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_no_flush fail BROKEN=1 ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_ack_one_flop fail BROKEN=2 ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_ack_not_cleared fail BROKEN=3 ACCESSES=2 HRESETS=1 CORE_RESETS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_req_one_flop fail BROKEN=4 ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_address_phase_ignored fail BROKEN=5 ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_no_data_wait fail BROKEN=6 ACCESSES=2 HRESETS=1 CORE_RESETS=0 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_ack_error_idle fail BROKEN=7 ACCESSES=2 HRESETS=0 CORE_RESETS=1 CHECK_LIVENESS=0
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) model/check.sh ahb_crossing ahb_irq_edges_3 fail IRQ_EDGES=3 ACCESSES=1 HRESETS=0 CORE_RESETS=0 IRQ_EVENTS=2 CHECK_LIVENESS=0
