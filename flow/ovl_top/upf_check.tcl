@@ -446,7 +446,9 @@ foreach name $switched {
 
 # The signal that the UPF names sits in a hierarchy that synthesis flattened. It is found as a net
 # that every clamp of the strategy shares, that holds them all, and whose logic cone reaches a
-# register of the named instance.
+# register of the named instance. A cell that the mode's constants alone hold (the test logic that
+# takes a result only while test_mode is high) ignores the bit whatever the signal, so it takes no
+# part in the search, and it passes as a clamp below.
 proc cone_reaches {net prefix} {
   set pending [list $net]
   set seen {}
@@ -477,8 +479,11 @@ dict for {name signal} $strategies {
   dict for {bit strategy} $covered {
     if {$strategy ne $name || ![dict exists $reached $bit]} continue
     foreach item [dict get $reached $bit] {
+      lappend items $item
+      if {[clamps_with [lindex $item 0] [lindex $item 2] ""]} continue
       set nets [lindex $item 4]
-      if {![llength $items]} {
+      if {![info exists first_seen]} {
+        set first_seen 1
         set shared $nets
       } else {
         set kept {}
@@ -489,9 +494,9 @@ dict for {name signal} $strategies {
         }
         set shared $kept
       }
-      lappend items $item
     }
   }
+  unset -nocomplain first_seen
   set prefix [string map {/ .} [file dirname $signal]]
   set chosen ""
   foreach candidate $shared {
