@@ -77,6 +77,13 @@ if {$core_width < $width_min} {
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
 
+# From the RTL freeze on, the core is the declared outline, and the derivation above only reports.
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  puts [format "outline: frozen core %.3f x %.3f um, utilization %.1f %%" $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -1,4 +1,6 @@
 set utilization 0.53
+# the outline declared at RTL freeze, which the specification's limits hold
+set frozen_core {159.732 159.840}
 set core_margin 1.08
 set top_layer M6
 set top_supply_layer M6
