@@ -121,3 +121,24 @@ seven more points of the top and excludes the unreachable ones with their reason
 branches 100 %, 18 of 18 netlist runs, and 30 of 30 mutants of the default draw and 19 of 20 in
 control logic caught. The survivor holds ``ack_error`` of the AHB bridge instead of clearing it in
 idle; the next acknowledge always loads it again first, so no output can show it.
+
+Timing audit on its own
+-----------------------
+
+The four checks behind the timing audit (sdc, exceptions, clocks and constrained) ran on their own
+on the second layout, first thing, with a patience of 8 and six jobs, so that the two modes' audits
+ran side by side (``--only sdc,exceptions,clocks,constrained``, 16:10 to 18:06). Sampled each minute
+from the audit's table, each mode spent about 4 minutes on extraction and timing, 45 minutes on a
+first pass over the ports and 60 on a second, about 52 and 39 ports a minute, with no stall between;
+the time follows the number of ports, one timing update each. Every item passed, and each check
+failed only on its own pending row, under which nothing failed any more::
+
+    FAIL  clocks       16 of 17 items passed, 6940 s
+            fail pending/*: nothing fails under the pending row ovl_top:clocks: remove the row
+    FAIL  sdc          21 of 22 items passed, 6944 s
+            pass unmatched: 0 tighter limits bind nothing
+            fail pending/*: nothing fails under the pending row ovl_top:sdc: remove the row
+    figures: clock_skew_ns=0.021312 port_skew_ns=0.0086542 clock_slew_ps=29.638 timed_endpoints=36293 exceptions=17 excepted_endpoints=384
+
+The four rows were removed. The constraints needed no change: the audit found no unmatched name, no
+exception without its comment and no unconstrained endpoint in either mode.
