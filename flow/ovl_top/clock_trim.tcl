@@ -281,16 +281,45 @@ set setup_before [worst_slack -max -corner slow]
 # timing. The top's registers are aimed at the partitions' spine-port registers, which stand 11 ps
 # after the partitions' mean at SS, so flat timing reads the result ports about that much tighter
 # (flat setup -2.4 ps on res_p4_data at a margin of 25 ps).
-set trim_setup_margin 40
-if {$setup_before < $trim_setup_margin} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin $trim_setup_margin
+# Where the repair also mends hold with new cells, which would need routing, those cells go, every
+# flavour returns, and the next smaller margin is tried.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+set trim_setup_margin 0
+foreach margin {40 35 30 25 20} {
+  if {$setup_before >= $margin} {
+    set trim_setup_margin $margin
+    break
+  }
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin $margin
+  set added [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : [$inst getName]} }]
+  set footprint_after [tcl::mathop::+ {*}[lmap inst [$block getInsts] { [$inst getMaster] getWidth }]]
+  if {![llength $added] && $footprint_after == $footprint_before} {
+    set trim_setup_margin $margin
+    break
+  }
+  puts "trim: flavour repair at a margin of $margin ps added [llength $added] cells, taken back"
+  if {[llength $added]} {
+    remove_buffers {*}$added
+  }
+  foreach inst [$block getInsts] {
+    set master [dict get $masters [$inst getName]]
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+  }
+  if {[llength [$block getInsts]] != $cells_before} {
+    error "the cells that setup repair added could not be taken back"
+  }
 }
 set footprint_after [tcl::mathop::+ {*}[lmap inst [$block getInsts] { [$inst getMaster] getWidth }]]
-if {[llength [$block getInsts]] != $cells_before || $footprint_after != $footprint_before} {
-  error "setup repair changed cells or footprints"
+if {[llength [$block getInsts]] != $cells_before || $footprint_after != $footprint_before || $trim_setup_margin == 0} {
+  error "setup repair changed cells or footprints, or found no margin that it could keep"
 }
-set line [format "setup at the slow corner %.1f ps before flavour repair, %.1f ps after; hold at the fast corner %.1f ps" \
-  $setup_before [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+set line [format "setup at the slow corner %.1f ps before flavour repair, %.1f ps after at a margin of %d ps; hold at the fast corner %.1f ps" \
+  $setup_before [worst_slack -max -corner slow] $trim_setup_margin [worst_slack -min -corner fast]]
 puts $out $line
 puts "trim: $line"
 close $out
