@@ -287,6 +287,11 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+# Registers keep their flavours, since a faster register breaks hold on its scan hop.
+set registers [lmap inst [$block getInsts] { expr {[[$inst getMaster] isSequential] ? [$inst getName] : [continue]} }]
+foreach name $registers {
+  set_dont_touch [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+}
 set trim_setup_margin 0
 foreach margin {40 35 30 25 20} {
   if {$setup_before >= $margin} {
@@ -313,6 +318,9 @@ foreach margin {40 35 30 25 20} {
   if {[llength [$block getInsts]] != $cells_before} {
     error "the cells that setup repair added could not be taken back"
   }
+}
+foreach name $registers {
+  unset_dont_touch [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
 }
 set footprint_after [tcl::mathop::+ {*}[lmap inst [$block getInsts] { [$inst getMaster] getWidth }]]
 if {[llength [$block getInsts]] != $cells_before || $footprint_after != $footprint_before || $trim_setup_margin == 0} {
