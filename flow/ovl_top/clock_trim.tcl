@@ -280,7 +280,8 @@ set setup_before [worst_slack -max -corner slow]
 # which count from the mean clock arrival of the top's registers here but of all registers in flat
 # timing. The top's registers are aimed at the partitions' spine-port registers, which stand 11 ps
 # after the partitions' mean at SS, so flat timing reads the result ports about that much tighter
-# (flat setup -2.4 ps on res_p4_data at a margin of 25 ps).
+# (flat setup -2.4 ps on res_p4_data at a margin of 25 ps, and -18.6 ps at a margin of 40 ps where
+# the partitions' registers stood 16 ps later), so the repair aims at 70 ps first.
 # Where the repair also mends hold with new cells, which would need routing, those cells go, every
 # flavour returns, and the next smaller margin is tried.
 set masters [dict create]
@@ -293,7 +294,7 @@ foreach name $registers {
   set_dont_touch [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
 }
 set trim_setup_margin 0
-foreach margin {40 35 30 25 20} {
+foreach margin {70 55 40 35 30 25 20} {
   if {$setup_before >= $margin} {
     set trim_setup_margin $margin
     break
