@@ -123,3 +123,45 @@ from +9.5 to +17.5 ps and setup at SS unchanged at +35.2 ps.
 Not checked: gatesim of the partition apart from the top's faults, since every netlist run stops
 on them first, and timing against SRAM views other than typical. Power and drop rest on the SRAMs'
 estimates, so they are estimates too.
+
+Release run
+-----------
+
+The release build cloned the repository afresh and built both levels from synthesis. The partition
+now has the re-derived spine budgets (specification, Budgets), so synthesis gave 15,217 cells
+instead of 15,124.
+
+Its first whole run failed on one goal: the outline that the floorplan derived from those cells had
+grown to 26,235 um2, past the 26,227 um2 declared at freeze::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 26235 (at most 26227)
+    SIGNOFF FAIL ovl_pipe (not signed off): 28 passed; failed: goals
+
+The floorplan now takes the declared core, 159.732 x 159.840 um, and only reports the utilization
+that the netlist would give (53.0 %). The second whole run, on the rebuilt partition, passed, in 14
+minutes and 32 seconds at 12 jobs::
+
+    SIGNOFF PASS ovl_pipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+============ =================================== ==============================
+Figure       Release run                         Fifth run
+============ =================================== ==============================
+Setup, SS    +44.7 ps (func), +9.10 ns (shift)   +41.8 ps
+Hold, FF     +9.3 ps                             +9.1 ps
+Power        46.15 mW, 1.56 mW leakage           46.13 mW
+Drop         0.155 % on VDD and VSS              0.156 %
+Mutants      96.7 % of all, 100 % of control     96.7 %, 100 %
+Coverage     100 % with 3 points left out        100 %
+Die          26,226.5 um2                        26,226.5 um2
+Cells        15,217 synthesized                  15,124
+============ =================================== ==============================
+
+The bench of this run includes the crossing run, and the views that sign-off held equal to the
+committed ones (rebuilt, 4 of 4) are those in ``views/``. The static drop at the workload's peak:
+
+.. image:: ovl_pipe_ir_vdd.png
+   :width: 400
+
+.. image:: ovl_pipe_ir_vss.png
+   :width: 400
