@@ -333,6 +333,23 @@ puts $out $line
 puts "trim: $line"
 close $out
 
+# The final database keeps no placement regions, whose work ended with the detailed placement and
+# which the placement check cannot read (it stops on them). A net that kept a port's name after scan
+# stitching moved the port to another net is renamed, since a netlist writer would join the two.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[$bterm getName]_inside"
+    puts "trim: net [$bterm getName], which the port no longer holds, renamed"
+  }
+}
+
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/corner_report.tcl
 source $::env(FLOW_COMMON)/save.tcl
