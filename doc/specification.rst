@@ -33,15 +33,15 @@ and placed eight times in the top ``ovl_top``.
      - ``u_pipe0`` to ``u_pipe7``
      - VDD for 0 to 3, VDD_SW for 4 to 7
      - 25,000 each
-     - 15,124 and 12 macros each
-     - 21,033 each
+     - 15,217 and 12 macros each
+     - 21,488 each
    * - top
      - ``ovl_top``
      - one
      - VDD
      - 15,000
-     - 27,955
-     - 42,345
+     - 28,140
+     - 40,277
 
 VDD_SW is turned off by the board's regulator for the 1.6 Tb/s product, and pipes 0 to 3 then carry
 the traffic alone. Both rails have the same voltage and VSS is shared.
@@ -835,21 +835,24 @@ Cell counts
 ~~~~~~~~~~~
 
 The first estimates were 25,000 cells per partition and 15,000 at the top. The measured counts
-replace them as the planned sizes: 15,124 synthesized and 21,033 in the final layout per partition,
-and 27,955 synthesized and 42,345 in the final layout at the top. The design then holds 8 x 21,033 +
-42,345 = 210,609 cells and 96 macros, where the requirements speak of about 215,000 cells and 80
+replace them as the planned sizes: 15,217 synthesized and 21,488 in the final layout per partition,
+and 28,140 synthesized and 40,277 in the final layout at the top. The design then holds 8 x 21,488 +
+40,277 = 212,181 cells and 96 macros, where the requirements speak of about 215,000 cells and 80
 SRAMs.
 
 Counts are of standard cells. Macros and partition instances are not counted, and neither are fill,
 decap and tap cells. The final counts include the cells that the layout adds: port, repair and hold
 buffers and the clock tree. All figures below come from the synthesized netlists
 (``build/<level>/synth/<level>.v``) and the final netlists (``build/<level>/final/<level>.v``) of
-the build at commit a9439db, whose RTL is that of the freeze at c17f634. The placed netlists of the
-same build (``build/<level>/4_place.v``) hold 17,169 cells in the partition and 34,694 at the top.
-The tables are printed by ``scripts/unit_cells.py`` and are redone on the release build with::
+the release build at commit 9ca053b. Its RTL is that of the freeze at c17f634 with two later changes
+at the top. The power sequencer's status is taken from its spine clamp registers, and the fixes of
+the AHB crossing add a 32-bit write data register and a 2-bit counter to the AHB slave. The placed
+netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
+34,456 at the top. The tables are printed by ``scripts/unit_cells.py`` with::
 
-    python3 scripts/unit_cells.py build/ovl_pipe/synth/ovl_pipe.v build/ovl_pipe/final/ovl_pipe.v \
-      build/ovl_top/synth/ovl_top.v build/ovl_top/final/ovl_top.v
+    python3 scripts/unit_cells.py build/ovl_pipe/synth/ovl_pipe.v build/ovl_pipe/4_place.v \
+      build/ovl_pipe/final/ovl_pipe.v build/ovl_top/synth/ovl_top.v build/ovl_top/4_place.v \
+      build/ovl_top/final/ovl_top.v
 
 The netlists keep the hierarchy only in the names of registers and clock gates. The script gives
 every other cell to the unit whose registers or macros its output reaches, so the VNI compare, for
@@ -869,116 +872,118 @@ two-input gate with one input from an output of ``u_pipe4`` to ``u_pipe7`` count
      - What it holds
    * - learning queues (``u_table_ctrl.queues``)
      - 1,464
-     - 3,004
-     - 4,468
-     - 6,634
+     - 3,000
+     - 4,464
+     - 4,806
      - two 89-bit entries per pipe (1,424 flops) and their write selection
    * - read-back (``u_readback``)
      - 1,048
-     - 1,900
-     - 2,948
-     - 4,806
+     - 1,898
+     - 2,946
+     - 5,003
      - four 128-bit merge nodes along the spine and a four-row buffer (1,024 flops)
    * - insert engine (``u_engine``)
      - 343
-     - 2,426
-     - 2,769
-     - 2,934
+     - 2,453
+     - 2,796
+     - 2,978
      - the key, its six way hashes, the displacement path of up to eight moves
    * - pending-insert table (``u_pending``)
      - 769
-     - 1,985
-     - 2,754
-     - 2,866
+     - 1,974
+     - 2,743
+     - 2,867
      - eight entries of 57-bit key, 32-bit VTEP and flags, and the match of each request
    * - broadcast driver (``u_broadcast``)
      - 594
-     - 1,350
-     - 1,944
-     - 3,588
+     - 1,414
+     - 2,008
+     - 3,685
      - four 143-bit trunk stages (572 flops) and the choice among the message sources
    * - command service (``u_command``)
      - 563
-     - 1,223
-     - 1,786
-     - 1,930
+     - 1,222
+     - 1,785
+     - 1,884
      - table commands, and the second copy of the configuration (560 flops)
    * - learn merge (``u_merge``)
      - 422
-     - 1,358
-     - 1,780
-     - 2,267
+     - 1,356
+     - 1,778
+     - 2,674
      - four 89-bit merge nodes (356 flops) and the grant among pipes
    * - service mask, credits, restore sweep, schedule
      - 158
-     - 815
-     - 973
-     - 1,037
+     - 798
+     - 956
+     - 1,018
      - mask and service state, eight credit counters, sweep row counters
    * - shared within table control
      - 0
-     - 750
-     - 750
-     - 978
+     - 758
+     - 758
+     - 1,050
      - mostly the compare of the merged learn request with the pending keys
    * - table control (``u_table_ctrl``), in all
      - 5,361
-     - 14,811
-     - 20,172
-     - 27,040
+     - 14,873
+     - 20,234
+     - 25,965
      -
    * - register block (``u_regs``)
      - 1,487
-     - 4,512
-     - 5,999
-     - 6,525
+     - 4,504
+     - 5,991
+     - 6,433
      - the configuration as software reads it (560 flops), 13 event counters of 32 bits (442 flops
        with their event and carry registers), table-access data (384 flops), the read selection
    * - memory BIST access (``u_mbist_access``)
      - 241
-     - 270
-     - 511
-     - 875
+     - 272
+     - 513
+     - 723
      - done and 12 fail bits per pipe, start and status
    * - AHB slave and bridge (``u_ahb_slave``, ``u_ahb_bridge``)
-     - 195
-     - 520
-     - 715
-     - 1,095
-     - the transfer on ``hclk``, the handshake and its held address and data
+     - 229
+     - 602
+     - 831
+     - 1,196
+     - the transfer on ``hclk``, the handshake, its held address and data, and the write data held
+       from the first data cycle (32 flops) with its 2-bit age counter
    * - power sequencer (``u_power_seq``)
      - 39
-     - 147
-     - 186
-     - 306
-     - state, counters, eight clamp registers, the ``vdd_sw_good`` synchronizer
+     - 415
+     - 454
+     - 1,774
+     - state, counters, eight clamp registers, the ``vdd_sw_good`` synchronizer, and the clamps of
+       the results (262 gates, see below)
    * - clamps
      - 0
-     - 324
-     - 324
-     - 324
+     - 66
+     - 66
+     - 66
      - clamp gates that stand alone (see below)
    * - reset synchronizers, partition clock gates, shared
      - 4
-     - 43
-     - 47
-     - 483
+     - 46
+     - 50
+     - 462
      -
    * - port feedthroughs
      - 0
      - 1
      - 1
-     - 5,697
+     - 3,658
      - port buffers and hold buffers between the ports and the partitions
    * - total
-     - 7,327
-     - 20,628
-     - 27,955
-     - 42,345
+     - 7,361
+     - 20,779
+     - 28,140
+     - 40,277
      -
 
-Table control alone takes 20,172 of the 27,955 synthesized cells, more than the whole first
-estimate, and the register block takes another 5,999. The estimate was not built up from the units,
+Table control alone takes 20,234 of the 28,140 synthesized cells, more than the whole first
+estimate, and the register block takes another 5,991. The estimate was not built up from the units,
 and it leaves out registers that the plan itself requires:
 
 * the two-entry learning queue of each pipe, 16 entries of 89 bits (1,424 flops),
@@ -989,23 +994,27 @@ and it leaves out registers that the plan itself requires:
   service for the restore sweep to send to returning pipes (560 flops each),
 * the event counters and table-access data of the register block (826 flops).
 
-These make 6,091 of the 7,327 flops. The selection and comparison logic around them makes most of
-the other cells, and the register block's read selection over about 60 words is most of its 4,512.
+These make 6,091 of the 7,361 flops. The selection and comparison logic around them makes most of
+the other cells, and the register block's read selection over about 60 words is most of its 4,504.
 
-The clamps are 1,212 bits in the RTL (303 per switched pipe), as the plan estimated. Only 324 of them
-stand as gates of their own: the results (260), ``mbist_fail`` (48), ``scan_out`` (12) and
-``rb_valid`` (4). Synthesis merged the other 888 into the cells that take the clamped bits, mostly
-the write selection of the learning queues and the OR of the read-back merge, at almost no cost: the
-queue of a switched pipe has one cell more than that of pipe 0. The plan's 2,576 port buffers are not
-in the synthesized netlist, since placement adds them (2,577 between the ports and the partitions
-and 50 at the other ports).
+The clamps are 1,212 bits in the RTL (303 per switched pipe), as the plan estimated. Only 66 of them
+stand as gates of their own: ``mbist_fail`` (48), ``scan_out`` (14) and ``rb_valid`` (4). Each of
+the 260 result bits and the 2 ``scan_out`` bits that leave at the top's own scan outputs is one
+gate that also takes ``test_mode``. These 262 gates count with the power sequencer, whose result
+clamp registers drive them, and make most of its 454 cells. Synthesis merged the other 884 clamps
+into the cells that take the clamped bits, mostly the write selection of the learning queues and the
+OR of the read-back merge, at almost no cost: the queues of the switched pipes have 557 to 559 cells
+against 558 for pipe 0. The plan's 2,576 port buffers are not in the synthesized netlist, since
+placement adds them (2,577 between the ports and the partitions, 260 of them behind the result
+clamps and counted with the power sequencer, and 50 at the other ports).
 
-The final layout adds 14,391 cells to the 27,954 synthesized cells that remain: 6,564 repair buffers,
-4,871 hold buffers, 2,627 port buffers and 329 clock buffers. The repair buffers lie mostly on the
-nets that span the spine (broadcast trunk 1,584, read-back 1,437, learning queues 1,100). Of the hold
-buffers, 2,996 lie between the ports and the partitions, most of them at the result ports, whose
-output delay is 0 for hold from the mean clock arrival at the registers, and 1,049 at the learning
-queues.
+The final layout adds 12,130 cells: 6,218 repair buffers, 2,915 hold buffers, 2,627 port buffers
+and 370 clock buffers, 53 of them in the designed clock trunk. Its logic has 7 cells more than
+synthesis gave. The repair buffers lie mostly on the nets that span the spine (broadcast trunk
+1,645, read-back 1,591, learn merge 722). Of the hold buffers, 2,195 lie at the result ports, whose
+output delay is 0 for hold from the mean clock arrival at the registers. Those of pipes 0 to 3
+(1,228) count as port feedthroughs and those of pipes 4 to 7 (967) with the power sequencer, behind
+its clamps. Another 443 lie at the read-back merge.
 
 .. list-table:: Cells of ``ovl_pipe`` by unit
    :header-rows: 1
@@ -1018,90 +1027,96 @@ queues.
      - What it holds
    * - MAC lookup (``u_mac``)
      - 432
-     - 4,928
-     - 5,360
-     - 6,754
+     - 4,968
+     - 5,400
+     - 6,960
      - compare of six 128-bit rows with the 57-bit key in slots A and B, way priority, learn decision
    * - pending shadow (``u_mac.u_pending``)
      - 720
      - 36
      - 756
-     - 1,219
+     - 1,019
      - eight entries of key and VTEP (their compare counts with the MAC lookup)
    * - table port (``u_table_port``)
      - 726
-     - 1,331
-     - 2,057
-     - 2,858
+     - 1,334
+     - 2,060
+     - 2,872
      - four 143-bit queue entries (572 flops), macro write data, the 128-bit read-back register
    * - descriptor, stage, result and broadcast input registers
      - 930
-     - 1,644
-     - 2,574
-     - 4,561
+     - 1,643
+     - 2,573
+     - 4,931
      - the pipeline outside the lookup units, with the stage clock gates
    * - hash (at its stage 1 and 2 registers)
      - 192
-     - 797
-     - 989
-     - 1,120
+     - 801
+     - 993
+     - 1,104
      - H3 of both inner MACs for six ways
    * - tunnel lookup (``u_tunnel``)
      - 560
-     - 128
-     - 688
-     - 1,018
+     - 132
+     - 692
+     - 945
      - 16 local VTEP addresses in flops, UDP port registers
    * - VNI lookup (``u_vni``)
      - 0
      - 107
      - 107
-     - 174
+     - 169
      - the logic at its macros' inputs
    * - endpoint lookup (``u_endpoint``)
      - 32
-     - 196
-     - 228
-     - 296
+     - 208
+     - 240
+     - 325
      - the VTEP key register and the logic at its macros' inputs
    * - ECMP selection (``u_ecmp``)
      - 113
-     - 379
-     - 492
-     - 594
+     - 377
+     - 490
+     - 613
      - member offset multiply and address
    * - status counters (``u_stats``)
      - 160
-     - 583
-     - 743
-     - 853
+     - 589
+     - 749
+     - 850
      - five 32-bit counters
    * - memory BIST (``u_mbist``)
      - 31
-     - 1,018
-     - 1,049
-     - 1,181
+     - 1,046
+     - 1,077
+     - 1,214
      - March C- over 12 macros: address, data and compare of every read word, fail bits
    * - shared between units
      - 0
-     - 81
-     - 81
-     - 405
+     - 76
+     - 76
+     - 486
      -
+   * - port feedthroughs
+     - 0
+     - 4
+     - 4
+     - 0
+     - ``scan_out`` buffers, replaced when the layout stitches the scan chains
    * - total
      - 3,896
-     - 11,228
-     - 15,124
-     - 21,033
+     - 11,321
+     - 15,217
+     - 21,488
      -
 
-The partition stays below its estimate, at 60% of it synthesized and 84% in the final layout. Its
+The partition stays below its estimate, at 61% of it synthesized and 86% in the final layout. Its
 tables are in the 12 macros, so its logic is the compare, hashing and selection around them and
-the pipeline registers. The MAC lookup with its pending shadow is 6,116 cells, 40% of the
+the pipeline registers. The MAC lookup with its pending shadow is 6,156 cells, 40% of the
 synthesized partition, because each of slots A and B compares six 128-bit rows with the key in one
-cycle. The final layout adds 6,007 cells and its repair removes 98: 3,337 hold buffers (at the
-descriptor register 747, at the MAC lookup and its shadow 972, at the table port 433 and at the
-broadcast input register 363), 1,528 repair buffers, 656 port buffers and 486 clock buffers.
+cycle. The final layout adds 6,378 cells and its repair removes 107: 3,675 hold buffers (at the
+descriptor register 932, at the MAC lookup and its shadow 949, at the table port 476 and at the
+broadcast input register 546), 1,534 repair buffers, 665 port buffers and 504 clock buffers.
 
 Verification
 ------------
