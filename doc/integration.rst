@@ -171,18 +171,18 @@ the clock pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
      - Run
    * - ``core_clk``
      - SS
-     - 637.6 ps
-     - 15.7 ps
-     - 323.3 to 338.4 ps
-     - 287.4 ps
-     - ovl_top layout 2 after the trim, ``checks-flat``
+     - 669.6 ps
+     - 21.1 ps
+     - 378.2 to 388.8 ps
+     - 275.1 ps
+     - ovl_top release after the trim, ``checks-flat``
    * - ``core_clk``
      - FF
-     - 372.9 ps
-     - 17.2 ps
-     - 194.3 to 207.7 ps
-     - 167.9 ps
-     - ovl_top layout 2 after the trim, ``checks-flat``
+     - 388.7 ps
+     - 11.6 ps
+     - 217.8 to 225.7 ps
+     - 159.1 ps
+     - ovl_top release after the trim, ``checks-flat``
    * - ``core_clk``
      - TT
      - figure from the release build
@@ -346,7 +346,7 @@ source points on the M9 straps under a 16 um pad, and it appears as three M9 pin
 final layout. The south strip's VDD, which feeds its port buffers and clamps, is carried over the
 south row on M9 straps of its own, so no VDD bump stands there.
 
-.. list-table:: Bumps by net, final layout of the build at commit a9439db
+.. list-table:: Bumps by net, release layout
    :header-rows: 1
 
    * - Net
@@ -365,7 +365,9 @@ south row on M9 straps of its own, so no VDD bump stands there.
      - 104
      -
 
-Bump picture and generated bump table: placeholder, to be filled from the release build.
+The bump script writes each bump's site, place, net and region as a table, kept for the release
+layout as ``runs/ovl_top_bumps.csv``, and draws the die with the partition outlines
+(``runs/ovl_top_bumps.png``, in the run record "ovl_top: release layout").
 
 Board requirements
 ~~~~~~~~~~~~~~~~~~
