@@ -60,8 +60,12 @@ checks-function: checks-bench-inputs
 	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,+test=$(CHECK_FUNCTION_TEST) +seed=1 +period_ns=0.943,$(CHECKS)/function.log)
 	@python3 checks/judge.py bench --name function --log $(CHECKS)/function.log --out $(CHECKS)/function.tsv
 
+# the off-state run's plusargs: the power test with VDD_SW switched off, one per line
+CHECK_OFFSTATE_ARGS ?= tests/cases/offstate.args
+
 checks-offstate: checks-bench-inputs
-	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,+test=power +rail_off $(CHECK_RAIL) +seed=1 +period_ns=0.943,$(CHECKS)/offstate.log)
+	@$(call need,offstate,$(CHECK_OFFSTATE_ARGS))
+	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,$$(tr '\n' ' ' < $(CHECK_OFFSTATE_ARGS)) $(CHECK_RAIL),$(CHECKS)/offstate.log)
 	@python3 checks/judge.py bench --name offstate --min-results 1000 --log $(CHECKS)/offstate.log --out $(CHECKS)/offstate.tsv
 
 # flat timing of the top with its eight partitions, one session for each corner and mode

@@ -333,6 +333,44 @@ puts $out $line
 puts "trim: $line"
 close $out
 
+# Slew that routing left over a pin's limit at the slow corner is mended by the fastest flavour of
+# the driving cell, which keeps its footprint. The scan enable and test mode nets are constant
+# under the modes' case analysis, which hides their slew, so it is lifted here (the release layout
+# left 32 scan enable pins beside the keep-out at 0.375 ns against 0.32 ns).
+set constant_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $constant_ports
+with_output_to_variable slew_text { report_check_types -max_slew -violators -corner slow }
+set drivers [dict create]
+foreach text_line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $text_line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] 1
+    }
+  }
+}
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name drives a pin over its slew limit"
+  }
+  set fastest [lindex [flavours $inst] end]
+  if {$fastest ne [$inst getMaster]} {
+    $inst swapMaster $fastest
+  }
+}
+with_output_to_variable slew_text { report_check_types -max_slew -violators -corner slow }
+set left [regexp -all -line {\(VIOLATED\)} $slew_text]
+set_case_analysis 0 $constant_ports
+set line [format "slew: %d drivers of pins over their limit took the fastest flavour, %d pins over after" [dict size $drivers] $left]
+set report [open $::env(STAGE_OUT).trim.rpt a]
+puts $report $line
+close $report
+puts "trim: $line"
+
 # The final database keeps no placement regions, whose work ended with the detailed placement and
 # which the placement check cannot read (it stops on them). A net that kept a port's name after scan
 # stitching moved the port to another net is renamed, since a netlist writer would join the two.
