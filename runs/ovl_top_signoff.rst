@@ -142,3 +142,29 @@ failed only on its own pending row, under which nothing failed any more::
 
 The four rows were removed. The constraints needed no change: the audit found no unmatched name, no
 exception without its comment and no unconstrained endpoint in either mode.
+
+Release runs
+------------
+
+The release layout's first whole run was stopped after three checks had failed on it::
+
+    FAIL  structure    6 of 7 items passed, 69 s
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[4]
+    ERROR placement    3 of 4 items passed, 73 s
+            error legal: check_placement gave no verdict
+    FAIL  electrical   11 of 13 items passed, 435 s
+            fail slew/func/SS: 32 pins over; worst u_regs.tbl_rdata[123]$_SDFFE_PP0P_/SE 0.3747 ns (at most 0.32)
+
+The placement check stopped on the isolation bands' placement regions, which the final database
+still held (``vector::_M_range_check`` in ``check_placement``; the same check passes on the same
+layout with them removed). The feedthrough of the fabric clock's chain, ``scan_out[4] = scan_in[4]``
+in the RTL, kept a net named like the port after stitching had moved the port to the chain's output
+buffer, so the exported netlist joined the two. A BUFx2 drove 32 scan enable pins around the
+keep-out. The trim stage now removes the regions, renames such a net, and gives the driver of any
+pin over its slew limit its fastest flavour, with the scan enable's case analysis lifted so that
+its slew is seen::
+
+    trim: slew: 1 drivers of pins over their limit took the fastest flavour, 0 pins over after
+    trim: net scan_out[4], which the port no longer holds, renamed
+
+The views and bump sources did not change, so the committed ones stand.
