@@ -103,7 +103,8 @@ must come back through its reset, memory clear and restore sweep. The testbench 
 of every pipe with the reference model, and checks that the clamped results are 0. The check passes
 when the testbench passes with at least 1,000 results checked, the monitor sees no unknown control
 output, the rail was off at least once, and a flop of ``u_pipe4`` was seen unknown when the rail
-returned.
+returned. The run's plusargs (the test, the rail switched off, the seed and the period) stand in
+``tests/cases/offstate.args``, and the check fails if that file is missing.
 
 Flat timing
 -----------
