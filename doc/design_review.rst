@@ -168,8 +168,8 @@ are still open.
      - Port buffers (2,576) and clamps (about 1,200) alone make a quarter of the top's 15,000-cell
        estimate.
      - Both counted from the port widths and checked at the first synthesis (Budgets).
-     - run record "ovl_top: placement with the partition abstract"; the top's synthesis is about
-       27,400 to 27,955 cells against the estimate of 15,000 (Budgets)
+     - run record "ovl_top: placement with the partition abstract"; the top's synthesis is 28,140
+       cells in the release build against the estimate of 15,000 (Cell counts)
    * - R19
      - minor
      - The clamp enable is unknown until reset has acted, and waiting for BIST done on an off pipe
