@@ -185,18 +185,18 @@ the clock pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
      - ovl_top release after the trim, ``checks-flat``
    * - ``core_clk``
      - TT
-     - figure from the release build
-     - figure from the release build
-     - figure from the release build
-     - figure from the release build
-     - release build
+     - 515.8 ps (sign-off's mean of all registers, partitions included)
+     - 25.6 ps (sign-off, worst corner)
+     -
+     -
+     - ovl_top sign-off, release run
    * - ``hclk``
      - SS, TT, FF
-     - figure from the release build
-     - figure from the release build
+     - 179.0 ps, 133.2 ps, 107.6 ps
+     - included above
      -
      -
-     - release build
+     - ovl_top sign-off, release run
 
 Clocks and resets
 -----------------
@@ -380,8 +380,8 @@ Board requirements
    * - VDD, VDD_SW
      - One voltage for both, 0.7 V in the UPF. Timing is closed at 0.63 V (SS).
    * - Power at the workload
-     - VDD 199.8 mW (the top's cells 15.3 mW and pipes 0 to 3 at 46.13 mW each) and VDD_SW
-       184.5 mW, from ovl_top sign-off 2 at the testbench's workload, which is the peak
+     - VDD 200.4 mW (the top's cells 15.8 mW and pipes 0 to 3 at 46.15 mW each) and VDD_SW
+       184.6 mW, from the top's release sign-off at the testbench's workload, which is the peak
    * - Drop outside the block
      - The specification's drop limits count from the bumps, so the package and board must deliver
        each rail at the bumps within the voltage of the corner.
@@ -497,7 +497,8 @@ sequence, the end of memory BIST and a dropped insert. To turn pipes 4 to 7 off,
 Open items
 ----------
 
-The partition is signed off. The top is not, and each known miss is listed with its figure in
+Both levels are signed off on the release build (SIGNOFF PASS, 29 checks of the partition and 30
+of the top). Two of the design checks' targets are missed, each listed with its figure in
 ``signoff/pending``.
 
 .. list-table::
@@ -506,19 +507,16 @@ The partition is signed off. The top is not, and each known miss is listed with 
    * - Item
      - State
    * - Registers on both sides of the spine ports within 15 ps
-     - 28.8 ps at SS and 19.5 ps at FF after the clock trim, 39.4 ps and 25.4 ps pair by pair. The
-       clock pin of ``u_pipe5`` is reached 8 ps (SS) and 14 ps (FF) before the others.
+     - 21.7 ps at SS and 14.8 ps at FF pair by pair, 12.2 ps and 8.9 ps between the means after
+       routing. The partition's spine budgets give up 20 ps of setup and 10 ps of hold for it
+       (Novarupta-OVL specification, Budgets).
    * - Flat timing across both levels
-     - Fails on the alignment above alone. Setup +4.9 ps at SS and hold +6.8 ps at FF in ``func``,
-       ``shift`` met.
-   * - Sign-off timing audit (sdc, exceptions, clocks, constrained)
-     - Not judged. The audit finished ``func`` at SS in 104 minutes, and its ``shift`` run had not
-       ended.
-   * - Clock latency at TT and of ``hclk``, bump picture and table
-     - Placeholders above, to be filled from the release build
+     - Fails on the alignment above and on setup at SS, -13.6 ps at the result ports of
+       ``u_pipe4``; hold +5.4 ps at FF, ``shift`` met.
    * - SDC for tools other than the sign-off command
-     - Not produced
+     - Not produced. The hand-off's constraints read the sign-off command's SDC procedures.
 
 The top's drop is 1.58% at most (VDD_SW) against its 2.0%, its DRC deck finds no marker outside the
-stock rules, and the scan shift and off-state simulations pass (ovl_top sign-off 2 and the
-Novarupta-OVL design checks). The views are those of the latest build and change with each rebuild.
+stock rules, and the scan shift and off-state simulations pass (run records "ovl_top: sign-off" and
+"ovl_top: off-state simulation of the release netlist"). The committed views are those of the
+release build, and sign-off holds them equal to the rebuilt ones.

@@ -773,10 +773,11 @@ read or not, so each MAC way gets +1.01 mW and each other macro -1.99 mW (run re
 whole sign-off", SRAM power). Logic power comes from the activity of the workload run. These figures
 rest on the estimates above, not on characterized macros.
 
-No drop at the workload's activity has been computed yet. Estimates at an activity of 0.2 per cycle
-and the macro figures above read 1.17% on VDD, 1.33% on VDD_SW and 1.23% on VSS for the top grid,
-against its 2.0% (run record "ovl_top: power grid, bumps and early drop"), and 0.26% on VDD and
-0.27% on VSS inside a partition, against its 0.4% (run record "ovl_pipe: whole sign-off", Drop).
+Sign-off computes the static drop at the workload's activity, with each partition at the 46.15 mW
+of its own run. On the release layout the top's grid drops 1.31% on VDD (at ``u_pipe3``), 1.58% on
+VDD_SW (at ``u_pipe6``) and 1.49% on VSS (at ``u_pipe1``), against its 2.0%, and the partition's
+0.155% on VDD and VSS, against its 0.4% (run records "ovl_top: sign-off" and "ovl_pipe: whole
+sign-off", release runs). The top draws 384.96 mW at the workload, 369.2 mW of it in the partitions.
 
 Budgets
 -------

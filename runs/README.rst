@@ -32,4 +32,5 @@ Run                                           Stage     WNS (ns) TNS (ns) Hold (
 `ovl_pipe release <ovl_pipe_signoff.rst>`_     sign-off  +0.045   0.000    +0.009    0        0   3,155
 `ovl_top release <ovl_top_release.rst>`_       routed    -0.027   -2.518   +0.013    0        0   5,748
 `ovl_top release trim <ovl_top_release.rst>`_  trim      +0.036   0.000    +0.014    0        0   5,748
+`ovl_top sign-off 3 <ovl_top_signoff.rst>`_    sign-off  +0.045   0.000    +0.011    0        0   5,748
 ============================================= ========= ======== ======== ========= ======== === ===============

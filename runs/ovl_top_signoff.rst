@@ -168,3 +168,44 @@ its slew is seen::
     trim: net scan_out[4], which the port no longer holds, renamed
 
 The views and bump sources did not change, so the committed ones stand.
+
+The release layout's second whole run, with the trim's fixes, passed every check, in 140 minutes at
+12 jobs; the timing audit of both modes took 8,409 s of it::
+
+    PASS  electrical   13 of 13 items passed, 378 s
+    PASS  slack        36 of 36 items passed, 382 s
+    PASS  ir           3 of 3 items passed, 1621 s
+    PASS  drc          3 of 3 items passed, 5230 s
+            note: 668814 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  sdc          21 of 21 items passed, 8409 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ovl_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+============ ======================================== ==================================
+Figure       Release run                              Second whole run
+============ ======================================== ==================================
+Setup, SS    +44.9 ps (func), +65.7 ps (shift)        +54.5 ps, +157.7 ps
+Hold, FF     +11.0 ps                                 +7.2 ps
+Power        384.96 mW, 369.2 mW of it in partitions  384.31 mW
+Drop, VDD    1.31 % at ``u_pipe3``                    1.31 %
+Drop, VDD_SW 1.58 % at ``u_pipe6``                    1.58 %
+Drop, VSS    1.49 % at ``u_pipe1``                    1.49 %
+DRC          none outside the stock rules (566 win.)  none outside the stock rules
+Mutants      100 % of all, 95 % of control            100 %, 95 %
+============ ======================================== ==================================
+
+The surviving control mutant holds ``ack_error`` of the AHB bridge when the bridge takes a request;
+the access's own acknowledge loads it again before the slave can read it, except when
+``core_rst_n`` cuts that acknowledge, which the crossing run does not reach under this mutant.
+The static drop of each rail at the workload's peak, each partition at its run's 46.15 mW, against
+2.0% for the top's share of the 3% at 1.25 times peak power:
+
+.. image:: ovl_top_ir_vdd.png
+   :width: 500
+
+.. image:: ovl_top_ir_vdd_sw.png
+   :width: 500
+
+.. image:: ovl_top_ir_vss.png
+   :width: 500

@@ -1,23 +1,30 @@
 name,figure,value
 ovl_pipe,bench_latency_cycles,12
 ovl_pipe,bench_lookups_per_us,530.22
-ovl_pipe,cell_area_um2,3137.24
+ovl_pipe,cell_area_um2,3154.62
 ovl_pipe,core_area_um2,25531.6
 ovl_pipe,die_area_um2,26226.5
 ovl_pipe,excepted_endpoints,0
 ovl_pipe,exceptions,4
-ovl_pipe,hold_slack_ns,0.009097
+ovl_pipe,hold_slack_ns,0.009322
 ovl_pipe,period_ns,0.943
-ovl_pipe,power_mw,45.985
-ovl_pipe,setup_slack_ns,0.041777
-ovl_pipe,synth_cells,15124
+ovl_pipe,power_mw,46.1513
+ovl_pipe,setup_slack_ns,0.044672
+ovl_pipe,synth_cells,15217
 ovl_pipe,timed_endpoints,18646
-ovl_pipe,wire_length_um,314723
+ovl_pipe,wire_length_um,306403
 ovl_top,bench_latency_cycles,12
 ovl_top,bench_lookups_per_us,530.22
-ovl_top,hold_slack_ns,0.007203
+ovl_top,cell_area_um2,5748.35
+ovl_top,core_area_um2,272731
+ovl_top,die_area_um2,275072
+ovl_top,excepted_endpoints,384
+ovl_top,exceptions,17
+ovl_top,hold_slack_ns,0.010973
+ovl_top,max_delays_ns,0.943
 ovl_top,period_ns,0.943
-ovl_top,power_mw,384.313
-ovl_top,setup_slack_ns,0.054457
-ovl_top,synth_cells,27955
-ovl_top,wire_length_um,607658
+ovl_top,power_mw,384.963
+ovl_top,setup_slack_ns,0.044904
+ovl_top,synth_cells,28140
+ovl_top,timed_endpoints,36429
+ovl_top,wire_length_um,586628
