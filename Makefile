@@ -273,7 +273,8 @@ $(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP_TCL) flow/ovl_top/detail_route.tcl
 
 # Each partition's own clock cells take the threshold flavour that best aligns its registers with
 # the top's at both corners; flavours share footprints, so the routing stands.
-$(TOP)/8_trim.odb: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_TCL) flow/ovl_top/clock_trim.tcl flow/ovl_top/alignment.tcl
+$(TOP)/8_trim.odb: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_TCL) flow/ovl_top/clock_trim.tcl flow/ovl_top/alignment.tcl \
+  flow/ovl_top/port_paths.tcl
 	@echo "ovl_top: flow/ovl_top/clock_trim.tcl"
 	@SPEF=$(TOP)/7_route.spef $(call top_stage,flow/ovl_top/clock_trim.tcl,$<,$(TOP)/8_trim)
 

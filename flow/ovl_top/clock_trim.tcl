@@ -331,6 +331,10 @@ set line [format "setup at the slow corner %.1f ps before flavour repair, %.1f p
   $setup_before [worst_slack -max -corner slow] $trim_setup_margin [worst_slack -min -corner fast]]
 puts $out $line
 puts "trim: $line"
+
+# the paths to the output ports, for flat timing's reading of their budgets
+source $::env(FLOW_BLOCK)/port_paths.tcl
+puts $out $port_line
 close $out
 
 # Slew that routing left over a pin's limit at the slow corner is mended by the fastest flavour of
