@@ -97,10 +97,6 @@ def judge_flat(args):
             if float(figures[key]) < 0:
                 failures.append(f"{session} {kind} WNS {figures[key]} ps")
         if session.endswith("func"):
-            if "spine_alignment_ps" not in figures:
-                raise ValueError(f"{session}: no spine alignment")
-            if float(figures["spine_alignment_ps"]) > ALIGNMENT_LIMIT_PS:
-                failures.append(f"{session} spine alignment {figures['spine_alignment_ps']} ps")
             for key in ("scan_enable_held", "scan_enable_free"):
                 if key not in figures:
                     raise ValueError(f"{session}: no {key}")
@@ -110,16 +106,38 @@ def judge_flat(args):
     return rows, failures, f"worst setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps"
 
 
+def judge_alignment(args):
+    """The spine alignment figure of each flat mission-mode session, against the specification's limit."""
+    rows, failures = [], []
+    for entry in args.log:
+        session, path = entry.split("=", 1)
+        figures_file = Path(path).with_suffix(".figures")
+        read_log(path)
+        if not figures_file.is_file():
+            raise ValueError(f"{session}: no figures ({figures_file})")
+        figures = dict(line.split() for line in figures_file.read_text().splitlines() if line.strip())
+        for key in ("spine_ports", "spine_alignment_ps"):
+            if key not in figures:
+                raise ValueError(f"{session}: no {key}")
+            rows.append((session, key, figures[key]))
+        if int(figures["spine_ports"]) == 0:
+            failures.append(f"{session}: no spine ports measured")
+        if float(figures["spine_alignment_ps"]) > ALIGNMENT_LIMIT_PS:
+            failures.append(f"{session} spine alignment {figures['spine_alignment_ps']} ps, limit {ALIGNMENT_LIMIT_PS:.0f} ps")
+    worst = max(float(v) for s, k, v in rows if k == "spine_alignment_ps")
+    return rows, failures, f"worst spine alignment {worst:.1f} ps pair by pair, limit {ALIGNMENT_LIMIT_PS:.0f} ps"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["scan", "bench", "flat"])
+    parser.add_argument("kind", choices=["scan", "bench", "flat", "alignment"])
     parser.add_argument("--name", required=True)
     parser.add_argument("--log", action="append", required=True, help="LABEL=LOG")
     parser.add_argument("--out", required=True)
     parser.add_argument("--min-results", type=int, default=0)
     args = parser.parse_args()
     try:
-        rows, failures, summary = {"scan": judge_scan, "bench": judge_bench, "flat": judge_flat}[args.kind](args)
+        rows, failures, summary = {"scan": judge_scan, "bench": judge_bench, "flat": judge_flat, "alignment": judge_alignment}[args.kind](args)
     except (ValueError, OSError) as error:
         print(f"FAIL {args.name}: {error}")
         return 1

@@ -119,9 +119,12 @@ In ``func`` the session also measures, for every spine port of every partition (
 clock, descriptor, result, scan and ``test_mode``), the clock arrival at each register on both sides
 of the port. The port's alignment is the largest difference between a register on one side and one
 on the other. It also reports the mean insertion delay and skew of the top's ``core_clk``
-registers, and of each partition's registers counted from its clock pin. The check fails on
-negative slack in any session or an alignment over 15 ps. Insertion delay and skew are recorded
-without a bound of their own, since the alignment is what the budget asks of them.
+registers, and of each partition's registers counted from its clock pin. The flat check fails on
+negative slack in any session. The alignment check (``make checks-alignment``) reads the figures of
+the two ``func`` sessions and fails on an alignment over 15 ps, or on a missing session. The two are
+judged apart, since the alignment is a target of the clock structure that stays listed on its own
+when missed, while negative slack is a timing failure. Insertion delay and skew are recorded without
+a bound of their own, since the alignment is what the budget asks of them.
 
 The top's mission-mode exception on the scan hops between partitions names the partitions'
 ``scan_out`` and ``scan_in`` pins as points the path passes through, so it holds in the flat

@@ -25,7 +25,7 @@ CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
 # $(call need,CHECK,FILES): a missing input fails the check by name
 need = for file in $(2); do test -s $$file || { echo "FAIL $(1): missing $$file"; exit 1; }; done
 
-.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-targets checks-selftest \
+.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-alignment checks-targets checks-selftest \
   checks-bench-inputs
 
 $(CHECK_CELLS): checks/cell_models.py
@@ -85,6 +85,12 @@ checks-flat:
 	@python3 checks/judge.py flat --name flat --out $(CHECKS)/flat.tsv \
 	  $(foreach session,SS_func SS_shift FF_func FF_shift,--log $(session)=$(CHECKS)/flat/$(session).log)
 
+# the registers on both sides of the partitions' spine ports, pair by pair, from the flat sessions
+# of mission mode, which the flat check has run
+checks-alignment:
+	@python3 checks/judge.py alignment --name alignment --out $(CHECKS)/alignment.tsv \
+	  $(foreach session,SS_func FF_func,--log $(session)=$(CHECKS)/flat/$(session).log)
+
 # Pin sides and layers, utilization, channels, threshold flavours, keep-out and the IR drop of each
 # rail on the final layouts; macro orientation, the keep-out's blockages and the chains' clocks by
 # the floorplan check.
@@ -118,7 +124,7 @@ checks-targets:
 checks:
 	@mkdir -p $(CHECKS)
 	@set -o pipefail; failed=""; \
-	for check in scan function offstate flat targets; do \
+	for check in scan function offstate flat alignment targets; do \
 	  $(CHECKS_MAKE) checks-$$check | tee $(CHECKS)/$$check.out || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
@@ -148,6 +154,7 @@ checks-selftest:
 	$(call expect_fail,function,checks-function CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_unknown_ready.v,ahb_hreadyout)
 	$(call expect_fail,offstate,checks-offstate CHECK_RAIL=+rail_off_early,unknown control outputs)
 	$(call expect_fail,flat,checks-flat CHECK_TOP_SPEF=$(SELFTEST)/absent.spef,FAIL flat: missing)
+	$(call expect_fail,alignment,checks-alignment,FAIL alignment: no log)
 	$(call expect_fail,flat_scan_enable,checks-flat CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_scan_enable.v,scan enable free on 1 )
 	$(call expect_fail,targets,checks-targets CHECK_TOP_DEF=tests/cases/targets_keep_out.def,keep_out_signal_shapes_M1_M6  1 )
 	@sed -f tests/cases/upf_missing_clamp.sed upf/ovl_top.upf > $(SELFTEST)/ovl_top_missing_clamp.upf
