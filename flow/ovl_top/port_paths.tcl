@@ -5,11 +5,11 @@
 # to 74 ps tighter than this analysis (vdd_sw_req: +13.6 ps there, +87.4 ps here with 87 ps of
 # credit against 28 ps; res_p4_data[7]: -13.6 ps there, +41.9 ps here). Each cell on the worst path
 # to a port below port_setup_target at the slow corner takes its fastest threshold flavour, which
-# keeps its footprint and pins, so the routing stands; the target is that reading and flat timing's
-# aim of +10 ps. A swap stays only if hold at the fast corner through the cell keeps hold_margin (or
-# what it had, if less) and the design's worst hold does not fall. Expects flavours (clock_trim.tcl)
-# and hold_margin.
-set port_setup_target 85
+# keeps its footprint and pins, so the routing stands; the target is that reading, flat timing's aim
+# of +10 ps and 10 ps for what a new layout moves. A swap stays only if hold at the fast corner
+# through the cell keeps hold_margin (or what it had, if less) and the design's worst hold does not
+# fall. Expects flavours (clock_trim.tcl) and hold_margin.
+set port_setup_target 95
 
 # cells on the worst setup path to a port at the slow corner, from its text
 proc port_path_cells {port} {
