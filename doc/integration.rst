@@ -497,9 +497,10 @@ sequence, the end of memory BIST and a dropped insert. To turn pipes 4 to 7 off,
 Open items
 ----------
 
-Both levels are signed off on the release build (SIGNOFF PASS, 29 checks of the partition and 30
-of the top). Two of the design checks' targets are missed, each listed with its figure in
-``signoff/pending``.
+Release 1.0 is the build of both levels from a clean clone that passed the sign-off command's
+release run at both levels (record "Release 1.0"). One target of the design checks is missed and
+listed with its figure in ``signoff/pending``; the requirements let it stand after three attempts,
+so the design is released but not signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -509,10 +510,8 @@ of the top). Two of the design checks' targets are missed, each listed with its 
    * - Registers on both sides of the spine ports within 15 ps
      - 21.7 ps at SS and 14.8 ps at FF pair by pair, 12.2 ps and 8.9 ps between the means after
        routing. The partition's spine budgets give up 20 ps of setup and 10 ps of hold for it
-       (Novarupta-OVL specification, Budgets).
-   * - Flat timing across both levels
-     - Fails on the alignment above and on setup at SS, -13.6 ps at the result ports of
-       ``u_pipe4``; hold +5.4 ps at FF, ``shift`` met.
+       (Novarupta-OVL specification, Budgets), and flat timing across both levels meets setup
+       (+35.6 ps at SS) and hold (+5.4 ps at FF) with it.
    * - SDC for tools other than the sign-off command
      - Not produced. The hand-off's constraints read the sign-off command's SDC procedures.
 
