@@ -11,9 +11,9 @@ the specification (Verification), and run records are named by their titles. A r
 its run passes.
 
 The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
-partition's whole sign-off passes. The scan shift and off-state simulations pass, and flat timing
-and the top's drop on VDD_SW fail (Novarupta-OVL design checks), so the rows that rest on them
-are still open.
+partition's and the top's whole sign-off pass on the release 1.0 build. The scan shift, unknown,
+off-state and flat timing checks pass, and the spine alignment check fails at 21.7 ps pair by pair
+(Novarupta-OVL design checks), so the rows that rest on it are still open.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,8 @@ are still open.
        so the budgets of the two levels need not add up.
      - Port budgets at both levels count from the mean clock arrival at the registers, which holds
        across the levels only with the 15 ps alignment, checked flat (Clocking).
-     - flat timing at SS and FF (fails on the partition-to-partition scan hops and on the 15 ps
-       alignment). Open.
+     - flat timing at SS and FF (passes on the release 1.0 build: setup +35.6 ps at SS, hold
+       +5.4 ps at FF) and the alignment check (21.7 ps at SS pair by pair). Open on the alignment.
    * - S5
      - serious
      - Power-down step 1 ends on full credit counters, which says nothing of the lookup pipeline, so
@@ -250,7 +250,8 @@ are still open.
        the spine-port registers of a column, and the tree allows 20 ps within a column.
      - Every register of a column is on the same padded tree, and each column without spine-port
        registers is padded to the mean of the others (Clocking).
-     - flat timing, which times the result ports from the partitions' registers
+     - flat timing, which times the result ports from the partitions' registers (release 1.0
+       build: +36.4 ps at SS on ``res_p4_data``, after the trim's step for the output ports)
    * - T5
      - minor
      - Synthesis merges most clamps into other gates (AO32, AO221, OA21), so the cell at the pin is

@@ -828,6 +828,15 @@ spine budgets give up that excess with margin. Its spine inputs and outputs take
 and -35 ps on outputs, where the outputs already held 25 ps for the top's capturing registers. The
 top keeps its 0.47 ns and checks hold with its partitions' views, and flat timing checks both.
 
+The top's port budgets count from a reference register at the mean clock arrival: one of the top's
+own registers in its analysis, a partition's register in flat timing. The top's reference shares
+most of the clock path of a top register that drives an output port, the flat one only the trunk,
+so flat timing credits such a path with less common clock path and reads it up to 74 ps tighter
+(``vdd_sw_req`` on the earlier release layout: +87.4 ps at the top, +13.6 ps flat). The trim stage
+therefore gives every cell on the worst path to an output port that reads under 95 ps at SS its
+fastest threshold flavour, where hold at FF keeps its margin (run record "Output ports in flat
+timing: a trim step").
+
 SLVT cells are at most 28% of the cells at each level. After routing they are 2.50% in the partition
 (run record "ovl_pipe: clock tree, routing and GDS"). Partitions use M1 to M6. The top routes
 signals on M1 to M7 and uses M8 and M9 for power only.
@@ -1176,6 +1185,7 @@ this document.
 
 The testbench runs pass on the RTL in both simulators. The partition's whole sign-off passes,
 gate simulation, coverage and mutants included (run record "ovl_pipe: whole sign-off"). At the top,
-coverage and mutants pass and the scan shift, unknown and off-state simulations pass, while flat
-timing fails (Novarupta-OVL design checks). The top is not signed off, and each miss is listed in
-``signoff/pending``.
+coverage and mutants pass and the scan shift, unknown, off-state and flat timing checks pass, while
+the spine alignment check fails at 21.7 ps pair by pair against 15 ps (Novarupta-OVL design checks).
+The top passes the sign-off command's release run, but the design is not signed off in full while
+the alignment is listed in ``signoff/pending``.
