@@ -351,8 +351,11 @@ Each earlier behaviour stays in the model as a broken rule that must fail (``BRO
 The other failing runs remove the flush handshake after a reset, cut either synchronizer of the
 handshake to one flop whose readers may disagree while it settles, leave the acknowledge set when
 the bridge returns to idle, and lower the interrupt bound to three edges. The results below are from
-``make model-ahb`` on 4 threads, which takes about 10 minutes. Liveness is checked only in the two
-liveness runs and in ``ahb_ack_not_cleared``, because rumur's liveness pass runs on one thread.
+``make model-ahb`` on 4 threads, which takes about 10 minutes; ``ahb_hresetn_liveness`` is from the
+same command run alone for that row, after its accesses went from two to three. Liveness is checked
+only in the two liveness runs and in ``ahb_ack_not_cleared``, because rumur's liveness pass runs on one
+thread. With three accesses, ``ahb_core_reset_liveness`` had not ended its liveness pass at the
+300 s limit (2 threads, 822,966 constraints left), so it stays at two.
 
 .. list-table:: Crossing model runs
    :header-rows: 1
@@ -383,9 +386,9 @@ liveness runs and in ``ahb_ack_not_cleared``, because rumur's liveness pass runs
      - pass
    * - ``ahb_hresetn_liveness``
      - none
-     - 2, 1, 0
-     - 119,462
-     - 83 s
+     - 3, 1, 0
+     - 290,544
+     - 61 s
      - pass
    * - ``ahb_core_reset_liveness``
      - none
