@@ -476,7 +476,8 @@ because the threads reach the first error in a different order.
 The model leaves out bursts, IDLE and BUSY transfers, other slaves' wait states and any timing inside a
 clock period beyond the sampling rule above. Table commands and the insert engine are a wait of any
 length. The model is written from the RTL by hand, so a change to the slave or the bridge must be made
-in both. Liveness is checked at two accesses only, because it went past five minutes at three. Runs at
+in both. Liveness after ``core_rst_n`` is checked at two accesses only, because it went past five
+minutes at three; after ``hresetn`` it is checked at three. Runs at
 two accesses with both resets pass with the acknowledge quiet time or the bridge's startup delay cut to
 one cycle, and fail with no quiet time. They pass with one to three and with two to four ``core_clk``
 edges per ``hclk`` period, and fail with one to four, where a short ``core_up`` low lets the request
