@@ -858,7 +858,8 @@ Counts are of standard cells. Macros and partition instances are not counted, an
 decap and tap cells. The final counts include the cells that the layout adds: port, repair and hold
 buffers and the clock tree. All figures below come from the synthesized netlists
 (``build/<level>/synth/<level>.v``) and the final netlists (``build/<level>/final/<level>.v``) of
-the release build at commit 9ca053b. Its RTL is that of the freeze at c17f634 with two later changes
+the release build at commit 9ca053b; the release 1.0 build (commit f09fb93) gives the same counts, since
+its trim changes threshold flavours only. Its RTL is that of the freeze at c17f634 with two later changes
 at the top. The power sequencer's status is taken from its spine clamp registers, and the fixes of
 the AHB crossing add a 32-bit write data register and a 2-bit counter to the AHB slave. The placed
 netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
