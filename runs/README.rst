@@ -8,29 +8,33 @@ parasitics with the clock tree. The SRAMs have typical views only (timed with a 
 top times the partition by its views, so every timing figure here is an estimate. Overflow counts
 gcell edges without a free track, and DRC the router's markers or, for a sign-off run, the deck's.
 
-============================================= ========= ======== ======== ========= ======== === ===============
-Run                                           Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cell area (um2)
-============================================= ========= ======== ======== ========= ======== === ===============
-`ovl_pipe checks <ovl_pipe_checks.rst>`_      placement n/a      n/a      n/a       n/a      n/a 2,869
-`ovl_pipe place <ovl_pipe_place.rst>`_        placement +0.106   0.000    n/a       n/a      n/a 2,550
-`ovl_top place <ovl_top_place.rst>`_          placement +0.063   0.000    n/a       n/a      n/a 5,173
-`ovl_pipe six MAC ways <mac_ways.rst>`_       placement +0.091   0.000    n/a       n/a      n/a 2,746
-`ovl_pipe route <ovl_pipe_route.rst>`_        routed    +0.038   0.000    +0.010    0        0   3,137
-`ovl_pipe sign-off 1 <ovl_pipe_signoff.rst>`_ sign-off  +0.044   0.000    +0.010    0        0   3,137
-`ovl_top grid <ovl_top_grid.rst>`_            tree      -0.099   -3.097   +0.003    n/a      n/a 5,354
-`ovl_top route <ovl_top_route.rst>`_          routed    +0.002   0.000    +0.009    0        0   5,935
-`ovl_pipe sign-off 2 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
-`ovl_pipe sign-off 3 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
-`ovl_pipe sign-off 4 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
-`ovl_top sign-off 1 <ovl_top_signoff.rst>`_   sign-off  +0.015   0.000    +0.009    0        n/a 5,935
-`ovl_pipe sign-off 5 <ovl_pipe_signoff.rst>`_ sign-off  +0.042   0.000    +0.009    0        0   3,137
-`ovl_top layout 2 <ovl_top_layout2.rst>`_     routed    -0.041   -1.368   +0.010    0        0   5,892
-`ovl_top trim 2 <ovl_top_layout2.rst>`_       trim      +0.025   0.000    +0.009    0        0   5,892
-`ovl_top sign-off 2 <ovl_top_signoff.rst>`_   sign-off  +0.054   0.000    +0.007    0        0   5,892
-`ovl_top layout 3 <ovl_top_layout3.rst>`_     routed    -0.009   -0.149   +0.011    0        0   5,830
-`ovl_top trim 3 <ovl_top_layout3.rst>`_       trim      +0.024   0.000    +0.011    0        0   5,830
-`ovl_pipe release <ovl_pipe_signoff.rst>`_     sign-off  +0.045   0.000    +0.009    0        0   3,155
-`ovl_top release <ovl_top_release.rst>`_       routed    -0.027   -2.518   +0.013    0        0   5,748
-`ovl_top release trim <ovl_top_release.rst>`_  trim      +0.036   0.000    +0.014    0        0   5,748
-`ovl_top sign-off 3 <ovl_top_signoff.rst>`_    sign-off  +0.045   0.000    +0.011    0        0   5,748
-============================================= ========= ======== ======== ========= ======== === ===============
+================================================ ========= ======== ======== ========= ======== === ===============
+Run                                              Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cell area (um2)
+================================================ ========= ======== ======== ========= ======== === ===============
+`ovl_pipe checks <ovl_pipe_checks.rst>`_         placement n/a      n/a      n/a       n/a      n/a 2,869
+`ovl_pipe place <ovl_pipe_place.rst>`_           placement +0.106   0.000    n/a       n/a      n/a 2,550
+`ovl_top place <ovl_top_place.rst>`_             placement +0.063   0.000    n/a       n/a      n/a 5,173
+`ovl_pipe six MAC ways <mac_ways.rst>`_          placement +0.091   0.000    n/a       n/a      n/a 2,746
+`ovl_pipe route <ovl_pipe_route.rst>`_           routed    +0.038   0.000    +0.010    0        0   3,137
+`ovl_pipe sign-off 1 <ovl_pipe_signoff.rst>`_    sign-off  +0.044   0.000    +0.010    0        0   3,137
+`ovl_top grid <ovl_top_grid.rst>`_               tree      -0.099   -3.097   +0.003    n/a      n/a 5,354
+`ovl_top route <ovl_top_route.rst>`_             routed    +0.002   0.000    +0.009    0        0   5,935
+`ovl_pipe sign-off 2 <ovl_pipe_signoff.rst>`_    sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_pipe sign-off 3 <ovl_pipe_signoff.rst>`_    sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_pipe sign-off 4 <ovl_pipe_signoff.rst>`_    sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_top sign-off 1 <ovl_top_signoff.rst>`_      sign-off  +0.015   0.000    +0.009    0        n/a 5,935
+`ovl_pipe sign-off 5 <ovl_pipe_signoff.rst>`_    sign-off  +0.042   0.000    +0.009    0        0   3,137
+`ovl_top layout 2 <ovl_top_layout2.rst>`_        routed    -0.041   -1.368   +0.010    0        0   5,892
+`ovl_top trim 2 <ovl_top_layout2.rst>`_          trim      +0.025   0.000    +0.009    0        0   5,892
+`ovl_top sign-off 2 <ovl_top_signoff.rst>`_      sign-off  +0.054   0.000    +0.007    0        0   5,892
+`ovl_top layout 3 <ovl_top_layout3.rst>`_        routed    -0.009   -0.149   +0.011    0        0   5,830
+`ovl_top trim 3 <ovl_top_layout3.rst>`_          trim      +0.024   0.000    +0.011    0        0   5,830
+`ovl_pipe release <ovl_pipe_signoff.rst>`_       sign-off  +0.045   0.000    +0.009    0        0   3,155
+`ovl_top release <ovl_top_release.rst>`_         routed    -0.027   -2.518   +0.013    0        0   5,748
+`ovl_top release trim <ovl_top_release.rst>`_    trim      +0.036   0.000    +0.014    0        0   5,748
+`ovl_top sign-off 3 <ovl_top_signoff.rst>`_      sign-off  +0.045   0.000    +0.011    0        0   5,748
+`ovl_top output ports <ovl_top_port_paths.rst>`_ trim      +0.036   0.000    +0.013    0        0   5,748
+`ovl_top release 1.0 trim <release_1.0.rst>`_    trim      +0.036   0.000    +0.014    0        0   5,748
+`ovl_pipe release 1.0 <release_1.0.rst>`_        sign-off  +0.045   0.000    +0.009    0        0   3,155
+`ovl_top release 1.0 <release_1.0.rst>`_         sign-off  +0.045   0.000    +0.010    0        0   5,748
+================================================ ========= ======== ======== ========= ======== === ===============

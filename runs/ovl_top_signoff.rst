@@ -199,7 +199,8 @@ The surviving control mutant holds ``ack_error`` of the AHB bridge when the brid
 the access's own acknowledge loads it again before the slave can read it, except when
 ``core_rst_n`` cuts that acknowledge, which the crossing run does not reach under this mutant.
 The static drop of each rail at the workload's peak, each partition at its run's 46.15 mW, against
-2.0% for the top's share of the 3% at 1.25 times peak power:
+2.0% for the top's share of the 3% at 1.25 times peak power. The pictures below are now drawn from
+the release 1.0 run (record "Release 1.0"), whose drops equal these to 0.01%:
 
 .. image:: ovl_top_ir_vdd.png
    :width: 500

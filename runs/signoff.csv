@@ -20,10 +20,10 @@ ovl_top,core_area_um2,272731
 ovl_top,die_area_um2,275072
 ovl_top,excepted_endpoints,384
 ovl_top,exceptions,17
-ovl_top,hold_slack_ns,0.010973
+ovl_top,hold_slack_ns,0.010206
 ovl_top,max_delays_ns,0.943
 ovl_top,period_ns,0.943
-ovl_top,power_mw,384.963
+ovl_top,power_mw,385.011
 ovl_top,setup_slack_ns,0.044904
 ovl_top,synth_cells,28140
 ovl_top,timed_endpoints,36429
