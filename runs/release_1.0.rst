@@ -172,8 +172,9 @@ Weaknesses, from the runs' notes and earlier records:
   held on a take (``rtl/ovl_ahb_bridge.sv:118``), visible only when ``core_rst_n`` cuts a refused
   access's acknowledge. In the partition, the memory BIST's enable with ``state[0]`` stuck at 0 in
   its MARCHING compare (``rtl/ovl_mbist.sv:98``): the enable then also stands in the one CHECKING
-  cycle, an extra read of the last address that nothing compares. The bench does not count the
-  BIST's macro accesses (2,560 for a March C- pass over 256 addresses), which would catch it.
+  cycle, an extra read of the last address that nothing compares, so no port of the design shows
+  it. Only a count of the macros' accesses inside the partition would (2,560 for a March C- pass
+  over 256 addresses), and the bench reads the design at its ports alone, in RTL and netlist runs.
 * Equivalence is a full proof for all but 101 of 13,177 compare points in the partition (SRAM
   address pins) and 48 of 25,923 at the top (the insert engine's hash registers), which rest on
   20,000 random cycles.
