@@ -201,6 +201,9 @@ What the models leave out
   the design review in which a path visits a slot twice and loses an entry needs 3 ways and is not
   reproduced. The model's path search keeps the rule that forbids it.
 * The insert engine's reads are one message that returns the whole table, not one read per way.
+* A power-up that times out or is withdrawn while the sequencer waits for power good is not
+  modelled. Pipes 4 to 7 are then in reset and out of the mask, so no message reaches them, and the
+  sequencer returns to the off state that it started from.
 * Stages 0 to 3 and 6 to 11 are delays that hold no protocol state and are not modelled. Memory BIST
   and scan are not modelled, and the AHB clock crossing has a model of its own.
 * Liveness is checked as reachability: from every state some continuation drains learning. Fairness

@@ -526,6 +526,20 @@ writes for pipes 0 to 3 go on. The hardware clears ``PWR_CTRL`` bit 0, so the pi
 software writes 1 again, and that power-up follows the normal sequence. The event is flagged in
 ``IRQ_STATUS``.
 
+The wait for power good is bounded, so that a regulator fault on the board is recovered by
+software without ``core_rst_n``, which would also reset pipes 0 to 3 and the tables. If the
+synchronized ``vdd_sw_good`` has not been seen on the requested rail within ``PWR_TIMEOUT`` steps of
+1,024 ``core_clk`` cycles, or never fell so that ``vdd_sw_req`` never rose, the sequencer drops
+``vdd_sw_req``, keeps the clamps asserted and pipes 4 to 7 in reset with their clocks gated, flags
+the time-out in ``IRQ_STATUS`` and ``PWR_STATUS``, clears ``PWR_CTRL`` bit 0 and returns to the off
+state. A write of 0 to ``PWR_CTRL`` while it waits withdraws the request the same way, without the
+error flag. The time-out's reset value, 1,024 steps (1,048,576 cycles, 0.99 ms at 1.06 GHz), is
+chosen so that no programming is needed with a regulator whose rail and good signal settle within
+about a millisecond of the request, while a fault is still reported within one; the requirements
+name no regulator, and software programs a longer wait, up to 63 ms, for a slower one. The count
+runs in steps of 1,024 cycles so that a 16-bit field spans that range. A value of 0 waits without
+limit, as release 1.0 did.
+
 While ``test_mode`` is 1 the clamps are held open and ``vdd_sw_req`` is held high by gates after the
 register bits, so that scan shifts through all partitions with all rails on. The register fields and
 sequencer states are given in the Novarupta-OVL interface (Power control).
@@ -861,7 +875,10 @@ buffers and the clock tree. All figures below come from the synthesized netlists
 the release build at commit 9ca053b; the release 1.0 build (commit f09fb93) gives the same counts, since
 its trim changes threshold flavours only. Its RTL is that of the freeze at c17f634 with two later changes
 at the top. The power sequencer's status is taken from its spine clamp registers, and the fixes of
-the AHB crossing add a 32-bit write data register and a 2-bit counter to the AHB slave. The placed
+the AHB crossing add a 32-bit write data register and a 2-bit counter to the AHB slave. The
+power-good time-out, added after release 1.0 by the ECO (Late changes), brings the top to 28,323
+cells synthesized, 47 more registers among them, and 41,010 in the final layout; the tables below
+are those of release 1.0. The placed
 netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
 34,456 at the top. The tables are printed by ``scripts/unit_cells.py`` with::
 
@@ -1133,12 +1150,54 @@ cycle. The final layout adds 6,378 cells and its repair removes 107: 3,675 hold 
 descriptor register 932, at the MAC lookup and its shadow 949, at the table port 476 and at the
 broadcast input register 546), 1,534 repair buffers, 665 port buffers and 504 clock buffers.
 
+Late changes
+------------
+
+A change of the top's RTL after a release goes into that release's layout as a functional ECO, not
+as a new layout, so that what was signed off stays where it was. The first is the power-good
+time-out of the power sequencer (Power domains and sequencing), on release 1.0.
+
+The top's layout is built first from the release's own RTL: the files that the change touches are
+kept as they were released in ``rtl/release_1.0/``, with their file list ``rtl/ovl_top_1.0.f``, and
+the flow up to the trim gives a database equal byte for byte to the release's. ``make release-1.0``
+writes that release's DEF and GDS from it. The new RTL is then synthesized as usual, and four
+stages follow the trim:
+
+- the patch (``scripts/eco_cones.py``) compares the new netlist with the release's. Endpoints
+  (register inputs, clock gate enables, partition inputs and output ports) whose fan-in cones
+  differ in structure, in their values over 65,536 random patterns or in the inputs that they
+  read are the change; their cones are copied from the new netlist, down to registers, ports and
+  nets of the release's layout that carry an equal function. Nets on setup paths of the release
+  with under 60 ps of slack are not read, so that no new load slows them;
+- ``9_eco`` copies the cones into the trimmed database and sweeps the old ones. Each net of the
+  release that feeds new cells does so through one buffer beside its driver. The new cells go into
+  fill near their nets, every cell of the release locked; the new registers are scan flops on a
+  clock leaf of their own beside the sequencer and join the nearest chain in front of one of its
+  flops. The changed nets are routed globally again;
+- ``10_eco_route`` routes them in detail, every other net held as fixed metal for the route but
+  those with M1 or M2 shapes over a new cell, which would shut its pins in;
+- ``11_eco_fix`` sizes and buffers the ECO's own cells against the extracted wires of the routed
+  ECO, to 35 ps of setup and 5 ps of hold, with every cell of the release held.
+
+Sign-off compares the final layout with the release's under ``[frozen]``: ports, pins, outline,
+placement and clock tree are unchanged but for the swept cells, the added registers and the new
+leaf, which ``scripts/eco_frozen.py`` lists from the two layouts. Equivalence compares the final
+netlist with the new RTL's synthesis. The partition is not changed.
+
+For the power-good time-out the patch copies 449 cells of new logic and adds 47 registers and 450
+buffers on nets of the release, and sweeps 215 cells; 1,404 nets are routed again, and no cell of
+the release moves or changes size or flavour. The route also moves the wires of 166 nets whose
+connections did not change, those over the new cells (475 before the other nets were held), and
+the new wires near the clock trunk slow it by coupling, which moves the spine alignment from
+21.7 ps to 22.5 ps (run record "ovl_top: power-good time-out as an ECO").
+
 Verification
 ------------
 
 The reference model and the self-checking top-level testbench are written from this specification
-and the Novarupta-OVL interface, independently of the RTL, and check only what the ports and
-registers show. The testbench tests
+and the Novarupta-OVL interface, independently of the RTL, and check what the ports and registers
+show. The one exception is a count of reads and writes that the SRAM models keep in a package of
+their own, because a read that no compare uses shows at no port. The testbench tests
 both levels, the partition where it stands as ``dut.u_pipe0``. Each result is compared with the
 reference model, and each run checks that no output is unknown after reset, that a result appears
 only for an accepted descriptor, in order, and 12 cycles after it. The runs are these.
@@ -1165,17 +1224,37 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
      - Configuration and table access, and each ERROR response.
    * - resets
      - ``core_rst_n`` alone and ``hresetn`` alone in mid-traffic, ``hresetn`` during a slow table
-       access, each followed by an access in the first cycle after the reset ends.
+       access, each followed by an access in the first cycle after the reset ends. Then
+       ``core_rst_n`` cuts a refused access (an unmapped read, an unmapped write, a table read of a
+       pipe that is off) at each core cycle of its handshake, and the transfers after the reset must
+       show their own outcome and the registers' reset values.
    * - power
      - Power-down at full rate with learning active and full queues, power-up in mid-traffic with
        pending inserts, a regulator model with a slow fall of power good, and a loss of power good
        while on followed by further inserts and a later power cycle, and ``core_rst_n`` alone with
        pipes 4 to 7 on.
+   * - timeout
+     - The wait for power good at limits of 1 and 2 steps. ``vdd_sw_req`` is high for exactly the
+       limit with power good low, and a limit written while waiting changes nothing until the next
+       power-up. Power good is placed one cycle before the expiry, in its cycle and one cycle after.
+       Power good stuck high, and a withdrawal, follow. The tables stay empty, so that a power-up
+       needs no restore sweep, and every pipe answers with misses.
+   * - timeout_reset
+     - The time-out at its reset value, 1,048,576 cycles with power good low, then a power-up
+       through the restore sweep with the standard tables.
    * - service
      - Back-to-back descriptors and descriptors before the in-service message, with the drop
        counters checked.
    * - mbist
-     - BIST on pipes out of service, table contents after it, and refused starts.
+     - A March C- pass of pipe 0 right after reset, with every other pipe idle, must make exactly
+       five reads and five writes of each of its 2,816 rows (10 macros of 256 rows and two of 128),
+       as counted at the SRAM models. Then BIST on pipes out of service, table contents after it,
+       and refused starts.
+
+Sign-off takes every run but ``timeout_reset`` and repeats them on the netlists and for each
+mutant, so all of them together should take under about 40 seconds in Verilator. The wait of
+``timeout_reset`` alone takes over two minutes there, so only ``make sim`` runs it, in both
+simulators. The short limits of ``timeout`` take the sequencer through the same branches.
 
 The insert, broadcast and pending protocol and one pipe's lookup pipeline are model-checked before
 the insert engine's RTL is written. The models, their sizes, what they leave out and the cases they

@@ -6,6 +6,7 @@ module ovl_power_seq
   input  logic             test_mode,
 
   input  logic             power_request,
+  input  logic [15:0]      good_timeout,
   input  logic             vdd_sw_good,
 
   // table control
@@ -29,6 +30,8 @@ module ovl_power_seq
   output logic             clamped,
   output logic             request_on,
   output logic             power_fault,
+  output logic             power_timeout,
+  output logic             timed_out,
   output logic             power_done
 );
 
@@ -47,6 +50,9 @@ module ovl_power_seq
 
   localparam int SWITCHED = PIPES - SWITCHED_FIRST;
 
+  // the power-good time-out counts in steps of 1,024 cycles
+  localparam int TIMEOUT_STEP_BITS = 10;
+
   // One clamp register for the results and one for the spine outputs of each switched pipe,
   // all equal. The status outputs read the spine registers, so that a result register drives only
   // its clamps and its enable crosses the partition row once.
@@ -57,6 +63,10 @@ module ovl_power_seq
   logic                   supply_live;
   logic [SWITCHED_FIRST-1:0] always_on_rst_n;
   logic [SWITCHED-1:0]    switched_rst_n;
+  logic [TIMEOUT_STEP_BITS-1:0] wait_cycles;
+  logic [15:0]            wait_steps;
+  logic                   wait_limited;
+  logic                   expired;
 
   ovl_sync #(.WIDTH(1)) u_good_sync (
     .clk (clk),
@@ -82,6 +92,23 @@ module ovl_power_seq
   // the rail was seen good and the sequence has not started down
   assign supply_live = (state == S_RESET_HOLD) | (state == S_RESTORE) | (state == S_ON) | (state == S_DRAIN);
 
+  // The wait for power good counts steps of 1,024 cycles down from the time-out that is set as
+  // the wait starts, so that no wide compare sits in front of the state register.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != S_WAIT_GOOD) begin
+      wait_cycles <= '0;
+      wait_steps <= good_timeout;
+      wait_limited <= (good_timeout != '0);
+    end else begin
+      wait_cycles <= wait_cycles + 1'b1;
+      if (wait_cycles == '1 && wait_steps != '0) begin
+        wait_steps <= wait_steps - 1'b1;
+      end
+    end
+  end
+
+  assign expired = wait_limited && (wait_steps == '0) && (wait_cycles == '0);
+
   // sequencer for pipes 4 to 7
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,10 +120,13 @@ module ovl_power_seq
       switched_rst_n <= '0;
       sw_fault <= 1'b0;
       power_fault <= 1'b0;
+      power_timeout <= 1'b0;
+      timed_out <= 1'b0;
       power_done <= 1'b0;
     end else begin
       sw_fault <= 1'b0;
       power_fault <= 1'b0;
+      power_timeout <= 1'b0;
       power_done <= 1'b0;
       if (supply_live && !good) begin
         clamp <= '1;
@@ -106,18 +136,32 @@ module ovl_power_seq
         power_fault <= 1'b1;
       end else begin
         case (state)
+          // the register block clears the request one cycle after a time-out
           S_OFF: begin
-            if (power_request) begin
+            if (power_request && !power_timeout) begin
+              timed_out <= 1'b0;
               state <= S_WAIT_GOOD;
             end
           end
+          // A withdrawn request ends the wait first, and good seen on a requested rail goes
+          // ahead of a time-out in the same cycle.
           S_WAIT_GOOD: begin
-            if (!request_on) begin
-              request_on <= !good;
-            end else if (good) begin
+            if (!power_request) begin
+              request_on <= 1'b0;
+              power_done <= 1'b1;
+              state <= S_OFF;
+            end else if (request_on && good) begin
               clock_enable <= 1'b1;
               count <= '0;
               state <= S_RESET_HOLD;
+            end else if (expired) begin
+              request_on <= 1'b0;
+              power_timeout <= 1'b1;
+              timed_out <= 1'b1;
+              power_done <= 1'b1;
+              state <= S_OFF;
+            end else if (!request_on) begin
+              request_on <= !good;
             end
           end
           S_RESET_HOLD: begin

@@ -45,7 +45,10 @@ module ovl_regs
   input  logic                      power_clamped,
   input  logic                      power_vdd_req,
   input  logic                      power_fault,
+  input  logic                      power_timeout,
+  input  logic                      power_timed_out,
   input  logic                      power_done,
+  output logic [15:0]               power_good_timeout,
 
   // memory BIST access
   output logic                      mbist_request,
@@ -79,6 +82,7 @@ module ovl_regs
   localparam logic [9:0] A_IRQ_ENABLE = 10'h00B;
   localparam logic [9:0] A_MBIST_START = 10'h00C;
   localparam logic [9:0] A_MBIST_STATUS = 10'h00D;
+  localparam logic [9:0] A_PWR_TIMEOUT = 10'h00E;
   localparam logic [9:0] A_MBIST_FAIL = 10'h010;
   localparam logic [9:0] A_TBL_ADDR = 10'h018;
   localparam logic [9:0] A_TBL_CMD = 10'h019;
@@ -98,7 +102,10 @@ module ovl_regs
   localparam logic [31:0] ID_VALUE = 32'h4F564C01;
   localparam logic [31:0] PARAMS_VALUE = {20'd0, 4'(PENDING), 4'(PIPES), 4'(MAC_WAYS)};
   localparam int COUNTERS = PIPES + 5;
-  localparam int IRQS = 4;
+  localparam int IRQS = 5;
+
+  // power-good time-out after reset: 1,024 steps of 1,024 cycles, 0.99 ms at 1.06 GHz
+  localparam logic [15:0] GOOD_TIMEOUT_RESET = 16'h0400;
 
   reg_state_t                   state;
   logic [31:0]                  read_value;
@@ -149,11 +156,12 @@ module ovl_regs
         A_SERVICE: read_value = 32'(service);
         A_STATUS: read_value = {6'd0, pending_full, engine_busy, pipe_ready_reg, bc_mask, in_service};
         A_PWR_CTRL: read_value = 32'(power_request);
-        A_PWR_STATUS: read_value = {25'd0, power_vdd_req, power_clamped, power_good, 1'b0, power_state};
+        A_PWR_STATUS: read_value = {24'd0, power_timed_out, power_vdd_req, power_clamped, power_good, 1'b0, power_state};
         A_IRQ_STATUS: read_value = 32'(irq_status);
         A_IRQ_ENABLE: read_value = 32'(irq_enable);
         A_MBIST_START: read_value = '0;
         A_MBIST_STATUS: read_value = {8'd0, mbist_running, mbist_failed, mbist_finished};
+        A_PWR_TIMEOUT: read_value = 32'(power_good_timeout);
         A_TBL_ADDR: read_value = 32'(tbl_addr);
         A_TBL_CMD: read_value = '0;
         A_VTEP_VALID: read_value = 32'(vtep_valid);
@@ -285,6 +293,7 @@ module ovl_regs
     if (!rst_n) begin
       service <= '0;
       power_request <= 1'b0;
+      power_good_timeout <= GOOD_TIMEOUT_RESET;
       irq_enable <= '0;
       tbl_addr <= '0;
       tbl_wdata <= '0;
@@ -293,6 +302,7 @@ module ovl_regs
         case (access_addr)
           A_SERVICE: service <= access_wdata[8:0];
           A_PWR_CTRL: power_request <= access_wdata[0];
+          A_PWR_TIMEOUT: power_good_timeout <= access_wdata[15:0];
           A_IRQ_ENABLE: irq_enable <= access_wdata[IRQS-1:0];
           A_TBL_ADDR: tbl_addr <= {access_wdata[18:16], 4'd0, access_wdata[11:0]};
           default: ;
@@ -301,7 +311,7 @@ module ovl_regs
           tbl_wdata[access_addr[1:0]] <= access_wdata;
         end
       end
-      if (power_fault) begin
+      if (power_fault || power_timeout) begin
         power_request <= 1'b0;
       end
     end
@@ -343,7 +353,7 @@ module ovl_regs
   end
 
   // interrupts
-  assign irq_set = {insert_fail, mbist_event, power_done, power_fault};
+  assign irq_set = {power_timeout, insert_fail, mbist_event, power_done, power_fault};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -147,6 +147,9 @@ module ovl_top
   logic                             power_clamped;
   logic                             power_vdd_req;
   logic                             power_fault;
+  logic                             power_timeout;
+  logic                             power_timed_out;
+  logic [15:0]                      power_good_timeout;
   logic                             power_done;
   logic                             sw_leave;
   logic                             sw_drained;
@@ -271,7 +274,10 @@ module ovl_top
     .power_clamped   (power_clamped),
     .power_vdd_req   (power_vdd_req),
     .power_fault     (power_fault),
+    .power_timeout   (power_timeout),
+    .power_timed_out (power_timed_out),
     .power_done      (power_done),
+    .power_good_timeout (power_good_timeout),
     .mbist_request   (mbist_request),
     .mbist_pipes     (mbist_pipes),
     .mbist_refused   (mbist_refused),
@@ -289,6 +295,7 @@ module ovl_top
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .power_request  (power_request),
+    .good_timeout   (power_good_timeout),
     .vdd_sw_good    (vdd_sw_good),
     .sw_leave       (sw_leave),
     .sw_drained     (sw_drained),
@@ -306,6 +313,8 @@ module ovl_top
     .clamped        (power_clamped),
     .request_on     (power_vdd_req),
     .power_fault    (power_fault),
+    .power_timeout  (power_timeout),
+    .timed_out      (power_timed_out),
     .power_done     (power_done)
   );
 
