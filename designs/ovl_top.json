@@ -85,6 +85,7 @@
       "+test=ahb",
       "+test=resets",
       "+test=power",
+      "+test=timeout",
       "+test=service",
       "+test=mbist",
       "+test=crossing"

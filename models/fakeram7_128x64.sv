@@ -1,3 +1,5 @@
+`include "models/ovl_sram_counts.svh"
+
 module fakeram7_128x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -17,6 +19,14 @@ module fakeram7_128x64 (
         rows[addr_in] <= wd_in;
       end
     end
+  end
+
+  // accesses counted for the testbench
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1)
+      ovl_sram_counts_pkg::writes++;
+    if (ce_in === 1'b1 && we_in === 1'b0)
+      ovl_sram_counts_pkg::reads++;
   end
 
 endmodule

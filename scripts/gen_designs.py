@@ -8,6 +8,8 @@ import pathlib
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 BENCH_RUNS = ["workload", "learning", "flood", "ecmp", "ahb", "resets", "power", "service", "mbist", "crossing"]
+# runs of the top's own logic, after the run named, which the partition's sign-off leaves out
+TOP_RUNS = {"power": ["timeout"]}
 MACROS = ["fakeram7_256x34", "fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32", "fakeram_256x64"]
 
 
@@ -47,6 +49,7 @@ def main():
     core_clk = {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
     hclk = {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
     plusargs = [f"+test={run}" for run in BENCH_RUNS]
+    top_plusargs = [f"+test={name}" for run in BENCH_RUNS for name in [run] + TOP_RUNS.get(run, [])]
 
     top = design(
         "ovl_top",
@@ -54,7 +57,7 @@ def main():
         [core_clk, hclk],
         {"port": "core_rst_n", "active": "low", "sync": False},
         [{"port": "hresetn", "active": "low", "sync": False}],
-        {"top": "ovl_tb", "files": bench_files, "inc": [], "data": [], "seconds": 40, "plusargs": plusargs},
+        {"top": "ovl_tb", "files": bench_files, "inc": [], "data": [], "seconds": 40, "plusargs": top_plusargs},
         MACROS + ["ovl_pipe"],
     )
     pipe = design(

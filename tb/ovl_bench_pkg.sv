@@ -16,6 +16,7 @@ package ovl_bench_pkg;
   localparam bit [31:0] A_IRQ_ENABLE = 32'h02C;
   localparam bit [31:0] A_MBIST_START = 32'h030;
   localparam bit [31:0] A_MBIST_STATUS = 32'h034;
+  localparam bit [31:0] A_PWR_TIMEOUT = 32'h038;
   localparam bit [31:0] A_MBIST_FAIL = 32'h040;
   localparam bit [31:0] A_TBL_ADDR = 32'h060;
   localparam bit [31:0] A_TBL_CMD = 32'h064;
@@ -171,6 +172,15 @@ package ovl_bench_pkg;
     real regulator_fall_ns;
     bit regulator_fault;
     bit previous_req;
+
+    // power good placed on exact cycles, and the edges of the request
+    bit regulator_manual;
+    longint good_drive_cycle;
+    bit good_drive_value;
+    bit req_seen;
+    longint req_rise_cycle;
+    longint req_fall_cycle;
+    bit [PIPES-1:0] miss_pipes;
 
     // ahb master state
     bit ahb_busy;
@@ -1354,7 +1364,7 @@ package ovl_bench_pkg;
     endtask
 
     // pipes 4 to 7 on, through the restore sweep, into service when asked
-    task power_up(bit [7:0] service_pipes);
+    task power_up(bit [7:0] service_pipes, bit request = 1);
       bit [31:0] status;
       bit [PIPES-1:0] saved_background;
       int polls = 0;
@@ -1368,7 +1378,8 @@ package ovl_bench_pkg;
       background &= 8'h0f;
       for (int p = SWITCHED_FIRST; p < PIPES; p++)
         stim[p].delete();
-      reg_write(A_PWR_CTRL, 32'd1);
+      if (request)
+        reg_write(A_PWR_CTRL, 32'd1);
       wait_power_state(3);
       wait_cycles(latency + 4);
       // the returning pipes receive every write from the start of their sweep, which ends with pipe 0's rows
@@ -1424,6 +1435,143 @@ package ovl_bench_pkg;
       wait_cycles(latency + 4);
       for (int p = SWITCHED_FIRST; p < PIPES; p++)
         clear_observed(p);
+    endtask
+
+    // request edges at the port, and good driven on the cycle that a case placed it
+    function void power_watch();
+      if (regulator_manual && vif.cycle == good_drive_cycle)
+        vif.vdd_sw_good = good_drive_value;
+      if (vdd_sw_req_sample === 1'b1 && !req_seen)
+        req_rise_cycle = vif.cycle;
+      if (vdd_sw_req_sample !== 1'b1 && req_seen)
+        req_fall_cycle = vif.cycle;
+      req_seen = (vdd_sw_req_sample === 1'b1);
+    endfunction
+
+    // good driven at the falling edge of cycle n passes the two synchronizer flops at the edges that
+    // start cycles n + 1 and n + 2, so the sequencer sees it in cycle n + 2
+    function void place_good(bit value, longint seen_cycle);
+      good_drive_value = value;
+      good_drive_cycle = seen_cycle - 2;
+      if (good_drive_cycle <= vif.cycle)
+        fail($sformatf("power good placed for cycle %0d, already past", seen_cycle));
+    endfunction
+
+    // descriptors of no known tunnel while the tables are empty, which every pipe answers with a miss
+    task miss_traffic();
+      while (miss_pipes != 0) begin
+        for (int p = 0; p < PIPES; p++)
+          if (miss_pipes[p] && stim[p].size() == 0)
+            push(p, 2, descriptor(rand32(), rand32(), VXLAN_PORT_RESET, 24'(rand32()), rand_mac(), rand_mac(),
+                                  rand32()));
+        wait_cycles(1);
+      end
+    endtask
+
+    task set_good(bit value);
+      regulator_manual = 1;
+      good_drive_cycle = NEVER;
+      vif.vdd_sw_good = value;
+      wait_cycles(4);
+    endtask
+
+    function bit [31:0] power_status(int state, bit good, bit clamped, bit req, bit timed_out);
+      return {24'd0, timed_out, req, clamped, good, 1'b0, 3'(state)};
+    endfunction
+
+    // a write of PWR_CTRL takes effect in the register in a cycle from first to last
+    task write_power_request(bit value, output longint first, output longint last);
+      first = vif.cycle;
+      reg_write(A_PWR_CTRL, {31'd0, value});
+      last = vif.cycle;
+    endtask
+
+    // returns once the ports have been sampled at the falling edge of the cycle, so a task that
+    // resumes on the same edge as the sampling cannot read the edges of the request too early
+    task wait_until_cycle(longint cycle);
+      do
+        @(negedge vif.core_clk);
+      while (vif.cycle < cycle);
+      #0.1;
+    endtask
+
+    // state 1 with pipes 4 to 7 clamped, in reset and out of the mask, the last time-out flag cleared
+    task check_waiting(bit req, bit good);
+      reg_expect(A_PWR_STATUS, power_status(1, good, 1, req, 0), 32'hff);
+      reg_expect(A_STATUS, 32'h0, 32'h00f0_f0f0);
+    endtask
+
+    // state 0 after a time-out, and no new power-up until software asks again
+    task check_timed_out(bit good);
+      reg_expect(A_PWR_STATUS, power_status(0, good, 1, 0, 1), 32'hff);
+      reg_expect(A_IRQ_STATUS, 32'h12, 32'h13);
+      reg_expect(A_PWR_CTRL, 32'h0);
+      reg_expect(A_STATUS, 32'h0, 32'h00f0_f0f0);
+      repeat (4) @(negedge vif.hclk);
+      if (vif.ahb_irq !== 1'b1)
+        fail("ahb_irq low after a power-good time-out with its enable set");
+      reg_write(A_IRQ_STATUS, 32'h10);
+      reg_expect(A_IRQ_STATUS, 32'h0, 32'h10);
+      repeat (4) @(negedge vif.hclk);
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high after the time-out flag was cleared");
+      wait_cycles(200);
+      if (req_seen)
+        fail("vdd_sw_req rose again after a time-out without a new request");
+      reg_expect(A_PWR_STATUS, power_status(0, good, 1, 0, 1), 32'hff);
+      reg_expect(A_PWR_CTRL, 32'h0);
+      reg_write(A_IRQ_STATUS, 32'h1f);
+    endtask
+
+    // A power-up with good low at the request and PWR_TIMEOUT at limit, and good then seen high
+    // good_offset cycles after the cycle in which the count reaches the limit (never when place is 0).
+    // went_on tells whether the request was still high two cycles after that cycle. A rewrite of 0 or
+    // more is written to PWR_TIMEOUT while the sequencer waits, and must not change this wait.
+    task power_wait(bit [15:0] limit, bit place, int good_offset, output bit went_on, input int rewrite = -1);
+      longint first;
+      longint last;
+      longint expiry;
+      longint good_seen;
+      bit expect_on;
+      string outcome;
+      reg_write(A_IRQ_STATUS, 32'h1f);
+      req_rise_cycle = NEVER;
+      req_fall_cycle = NEVER;
+      write_power_request(1, first, last);
+      while (req_rise_cycle == NEVER && vif.cycle < last + 100)
+        wait_cycles(1);
+      if (req_rise_cycle == NEVER) begin
+        fail("vdd_sw_req never rose with good low");
+        went_on = 0;
+        return;
+      end
+      // state 1 from the edge after the write, the request one edge later
+      if (req_rise_cycle < first + 2 || req_rise_cycle > last + 2)
+        fail($sformatf("vdd_sw_req rose in cycle %0d, the write took effect between %0d and %0d", req_rise_cycle,
+                       first, last));
+      expiry = req_rise_cycle - 1 + good_timeout_count(limit);
+      good_seen = place ? expiry + good_offset : NEVER;
+      expect_on = place && good_in_time(limit, good_timeout_count(limit) + good_offset);
+      if (place)
+        place_good(1, good_seen);
+      check_waiting(1, 0);
+      if (rewrite >= 0)
+        reg_write(A_PWR_TIMEOUT, rewrite);
+      while (vif.cycle + 8400 < expiry && vif.cycle + 8400 < good_seen) begin
+        wait_cycles(8192);
+        check_waiting(1, 0);
+      end
+      wait_until_cycle(expiry + 2);
+      went_on = (req_fall_cycle == NEVER);
+      outcome = went_on ? "power-up went on" : "timed out";
+      note($sformatf("limit %0d: request high from cycle %0d, count %0d reached in cycle %0d, good seen in %0d, %s",
+                     limit, req_rise_cycle, good_timeout_count(limit), expiry, place ? good_seen : -1, outcome));
+      if (expect_on && !went_on)
+        fail($sformatf("power-up timed out in cycle %0d with good seen in cycle %0d, expiry in cycle %0d",
+                       req_fall_cycle, good_seen, expiry));
+      if (!expect_on && req_fall_cycle != req_rise_cycle + good_timeout_count(limit))
+        fail($sformatf("vdd_sw_req high for %0d cycles, expected exactly %0d",
+                       req_fall_cycle == NEVER ? -1 : req_fall_cycle - req_rise_cycle, good_timeout_count(limit)));
     endtask
 
     // traffic generator
@@ -2409,7 +2557,7 @@ package ovl_bench_pkg;
       bit [31:0] earlier;
       row_t row;
       int status;
-      bit [31:0] unmapped [14] = '{32'h008, 32'h00c, 32'h018, 32'h01c, 32'h038, 32'h03c, 32'h068, 32'h06c, 32'h090,
+      bit [31:0] unmapped [14] = '{32'h008, 32'h00c, 32'h018, 32'h01c, 32'h0c0, 32'h03c, 32'h068, 32'h06c, 32'h090,
                                    32'h14c, 32'h160, 32'h1b4, 32'h200, 32'hffc};
       start_run();
 
@@ -2420,10 +2568,11 @@ package ovl_bench_pkg;
       reg_expect(A_SERVICE, 32'h0);
       reg_expect(A_STATUS, 32'h000f_0f00, 32'h03ff_ffff);
       reg_expect(A_PWR_CTRL, 32'h0);
-      reg_expect(A_PWR_STATUS, 32'h20, 32'h7f);
-      reg_expect(A_IRQ_STATUS, 32'h0, 32'hf);
-      reg_expect(A_IRQ_ENABLE, 32'h0, 32'hf);
+      reg_expect(A_PWR_STATUS, 32'h20, 32'hff);
+      reg_expect(A_IRQ_STATUS, 32'h0, 32'h1f);
+      reg_expect(A_IRQ_ENABLE, 32'h0, 32'h1f);
       reg_expect(A_MBIST_STATUS, 32'h0, 32'h00ff_ffff);
+      reg_expect(A_PWR_TIMEOUT, 32'h0000_0400);
       reg_expect(A_TBL_ADDR, 32'h0, 32'h0007_0fff);
       reg_expect(A_VXLAN_PORT, 32'd4789, 32'hffff);
       reg_expect(A_GENEVE_PORT, 32'd6081, 32'hffff);
@@ -2450,7 +2599,14 @@ package ovl_bench_pkg;
       note("read-write registers");
       reg_write(A_IRQ_ENABLE, 32'ha);
       reg_expect(A_IRQ_ENABLE, 32'ha, 32'hf);
+      reg_write(A_IRQ_ENABLE, 32'hffff_ffff);
+      reg_expect(A_IRQ_ENABLE, 32'h1f);
       reg_write(A_IRQ_ENABLE, 32'h0);
+      reg_write(A_PWR_TIMEOUT, 32'hffff_ffff);
+      reg_expect(A_PWR_TIMEOUT, 32'h0000_ffff);
+      reg_write(A_PWR_TIMEOUT, 32'h0);
+      reg_expect(A_PWR_TIMEOUT, 32'h0);
+      reg_write(A_PWR_TIMEOUT, 32'h0000_0400);
       reg_write(A_TBL_ADDR, 32'h0005_0a5c);
       reg_expect(A_TBL_ADDR, 32'h0005_0a5c, 32'h0007_0fff);
       forget_ahb_cache();
@@ -2483,7 +2639,7 @@ package ovl_bench_pkg;
       reg_write(A_TBL_RDATA, 32'h1234);
       reg_expect(A_ID, 32'h4f56_4c01);
       reg_expect(A_PARAMS, PARAMS_VALUE);
-      reg_expect(A_PWR_STATUS, 32'h20, 32'h7f);
+      reg_expect(A_PWR_STATUS, 32'h20, 32'hff);
       reg_expect(A_INSERTS, 32'h0);
       reg_expect(A_LRN_DROP, 32'h0);
       reg_expect(A_TBL_RDATA, 32'h0);
@@ -2755,7 +2911,7 @@ package ovl_bench_pkg;
       reg_expect(A_LOCAL_VTEP, 32'h0);
       reg_expect(A_INSERTS, 32'h0);
       reg_expect(A_TBL_WDATA, 32'h0);
-      reg_expect(A_PWR_STATUS, 32'h20, 32'h7f);
+      reg_expect(A_PWR_STATUS, 32'h20, 32'hff);
 
       // a table write right after the reset is refused or kept, never wiped by the clear
       note("a table write right after the reset is refused or kept, never wiped by the clear");
@@ -2781,6 +2937,72 @@ package ovl_bench_pkg;
       stop_background();
       for (int p = 0; p < 4; p++)
         check_pipe_counters(p);
+      core_reset_cuts_refusal();
+    endtask
+
+    // core_rst_n cuts a refused access (an unmapped read, an unmapped write, a table read of an off
+    // pipe) at each core cycle of its handshake. The transfers after the reset must show their own
+    // outcome and the registers' reset values, never the refusal that the reset cut.
+    task core_reset_cuts_refusal();
+      bit [31:0] value;
+      bit [31:0] unused;
+      bit [31:0] written;
+      bit [31:0] refused_address;
+      bit write_next;
+      int status;
+      int refusals;
+      int first;
+      note("core_rst_n cuts the acknowledge of a refused access");
+      for (int kind = 0; kind < 3; kind++) begin
+        // the command service refuses a table read some cycles after the register block would
+        first = kind == 2 ? 6 : 0;
+        for (int delay = first; delay < first + 16; delay++) begin
+          refused_address = kind == 0 ? 32'h008 : kind == 1 ? 32'h00C : A_TBL_CMD;
+          write_next = delay % 2;
+          reg_write(A_TBL_WDATA + 4, 32'h5a5a_0000 | (kind << 8) | delay);
+          if (kind == 2)
+            set_table_address(5, int'(T_MEMBER), delay);
+          fork
+            begin
+              ahb_transfer(kind != 0, refused_address, 32'd1, 3'd2, 0, unused, status);
+              if (status != AHB_ERROR)
+                fail($sformatf("refused access to %h cut by core_rst_n after %0d cycles got status %0d",
+                               refused_address, delay, status));
+            end
+            begin
+              @(negedge vif.hclk);
+              repeat (delay) @(posedge vif.core_clk);
+              #0.1;
+              vif.core_rst_n = 0;
+            end
+          join
+          model_core_reset();
+          wait_cycles(16);
+
+          // the release cannot reach the slave within the first transfer's address phase
+          ahb_transfer(0, A_ID, 32'h0, 3'd2, 2, value, status);
+          if (status != AHB_ERROR)
+            fail($sformatf("transfer in the first cycle after core_rst_n got status %0d, expected ERROR", status));
+
+          // ERROR until the release has reached the slave, then the flush, then this transfer itself
+          written = 32'hc3c3_0000 | (kind << 8) | delay;
+          refusals = 0;
+          do begin
+            if (write_next)
+              ahb_transfer(1, A_TBL_WDATA, written, 3'd2, 0, value, status);
+            else
+              ahb_transfer(0, A_ID, 32'h0, 3'd2, 0, value, status);
+            if (status == AHB_ERROR)
+              refusals++;
+          end while (status == AHB_ERROR && refusals < 20);
+          if (status != AHB_OKAY || (!write_next && value != 32'h4f56_4c01))
+            fail($sformatf("first %s after core_rst_n cut the refusal at %h (%0d cycles): status %0d data %h",
+                           write_next ? "write" : "read", refused_address, delay, status, value));
+          reg_expect(A_TBL_WDATA, write_next ? written : 32'h0);
+          reg_expect(A_TBL_WDATA + 4, 32'h0);
+        end
+      end
+      wait_pipes_ready(8'h0f);
     endtask
 
     // test: cases of the clock-crossing model, each a failure of the crossing as built
@@ -2915,7 +3137,7 @@ package ovl_bench_pkg;
       power_up(8'hf0);
       configure_standard();
       load_hosts();
-      reg_expect(A_PWR_STATUS, 32'h54, 32'h7f);
+      reg_expect(A_PWR_STATUS, 32'h54, 32'hff);
 
       // power-down at full rate with learning saturated
       note("power-down at full rate with learning saturated");
@@ -2924,7 +3146,7 @@ package ovl_bench_pkg;
       background = 8'hff;
       wait_cycles_probing(300);
       power_down();
-      reg_expect(A_PWR_STATUS, 32'h20, 32'h6f);
+      reg_expect(A_PWR_STATUS, 32'h20, 32'hef);
       reg_expect(A_STATUS, 32'h0, 32'h0000_f0f0);
       reg_expect(A_IRQ_STATUS, 32'h2, 32'h2);
       reg_write(A_IRQ_STATUS, 32'hf);
@@ -2943,7 +3165,7 @@ package ovl_bench_pkg;
         end
       join
       background[0] = 1;
-      reg_expect(A_PWR_STATUS, 32'h54, 32'h7f);
+      reg_expect(A_PWR_STATUS, 32'h54, 32'hff);
       wait_cycles_probing(800);
 
       // loss of good while on: clamps at once, pipes 0 to 3 and learning go on
@@ -3097,8 +3319,237 @@ package ovl_bench_pkg;
           fail("no access completes after core_rst_n");
       end
       wait_pipes_ready(8'h0f);
-      reg_expect(A_PWR_STATUS, 32'h20, 32'h6f);
+      reg_expect(A_PWR_STATUS, 32'h20, 32'hef);
       reg_expect(A_PWR_CTRL, 32'h0);
+    endtask
+
+    // With good high the request never rises, so the wait is judged through PWR_STATUS. State 1
+    // starts in a cycle from first + 1 to last + 1 and lasts the limit's count and one cycle more.
+    task wait_stuck_good(bit [15:0] limit, longint first, longint last);
+      longint end_first = first + 2 + good_timeout_count(limit);
+      longint end_last = last + 2 + good_timeout_count(limit);
+      bit [31:0] value;
+      bit ended = 0;
+      while (!ended) begin
+        longint start = vif.cycle;
+        reg_read(A_PWR_STATUS, value);
+        if (start > last && vif.cycle < end_first && value[7:0] != power_status(1, 1, 1, 0, 0))
+          fail($sformatf("PWR_STATUS %h while waiting with good high", value));
+        if (vif.cycle < end_first && value[2:0] == 0 && start > last)
+          fail($sformatf("wait with good high ended before cycle %0d", end_first));
+        if (start >= end_last) begin
+          ended = 1;
+          if (value[2:0] != 0)
+            fail($sformatf("PWR_STATUS %h after the time-out with good high", value));
+        end
+        if (vif.cycle > end_last + 2000) begin
+          fail("wait with good high never ended");
+          break;
+        end
+        wait_cycles(64);
+      end
+    endtask
+
+    // a write of 0 to PWR_CTRL in state 1 ends the wait in the cycle after it takes effect, without
+    // the time-out flag
+    task withdraw_power_up(bit good);
+      longint first;
+      longint last;
+      write_power_request(0, first, last);
+      wait_until_cycle(last + 1);
+      if (req_fall_cycle < first + 1 || req_fall_cycle > last + 1)
+        fail($sformatf("vdd_sw_req fell in cycle %0d, the withdrawal took effect between %0d and %0d",
+                       req_fall_cycle, first, last));
+      reg_expect(A_PWR_STATUS, power_status(0, good, 1, 0, 0), 32'hff);
+      reg_expect(A_IRQ_STATUS, 32'h02, 32'h13);
+      reg_expect(A_PWR_CTRL, 32'h0);
+      reg_expect(A_STATUS, 32'h0, 32'h00f0_f0f0);
+      repeat (4) @(negedge vif.hclk);
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high after a withdrawal");
+    endtask
+
+    task check_powered_up();
+      reg_expect(A_PWR_STATUS, power_status(4, 1, 0, 1, 0), 32'hff);
+      reg_expect(A_IRQ_STATUS, 32'h02, 32'h13);
+      reg_write(A_IRQ_STATUS, 32'h1f);
+    endtask
+
+    // pipes 4 to 7 answer misses for a while, then power down with good left high
+    task switched_misses_then_down();
+      miss_pipes = 8'hff;
+      wait_cycles(400);
+      miss_pipes = 8'h0f;
+      power_down();
+      expect_clamped = 1;
+      reg_expect(A_PWR_STATUS, power_status(0, 1, 1, 0, 0), 32'hff);
+    endtask
+
+    // test: the wait for power good at small limits, good placed around the expiry, good stuck
+    // high, a withdrawal and a limit lowered while waiting
+    task test_timeout();
+      bit went_on;
+      longint first;
+      longint last;
+      longint good_low;
+      start_run();
+      set_service(8'hff, 1);
+      reg_write(A_IRQ_ENABLE, 32'h10);
+      expect_clamped = 1;
+      set_good(0);
+
+      // The tables stay empty until every case has run, so that a power-up that goes on joins the
+      // mask without a restore sweep. Every pipe answers with misses meanwhile.
+      miss_pipes = 8'h0f;
+      fork
+        miss_traffic();
+      join_none
+
+      note("PWR_TIMEOUT read-back");
+      reg_expect(A_PWR_TIMEOUT, {16'd0, GOOD_TIMEOUT_RESET});
+      reg_write(A_PWR_TIMEOUT, 32'h5a5a_c3a5);
+      reg_expect(A_PWR_TIMEOUT, 32'h0000_c3a5);
+
+      note("time-out at 2 steps with good low throughout, a lower limit written while waiting");
+      reg_write(A_PWR_TIMEOUT, 32'd2);
+      power_wait(16'd2, 0, 0, went_on, 1);
+      check_timed_out(0);
+
+      note("good seen one cycle before the expiry: the power-up goes on");
+      reg_write(A_PWR_TIMEOUT, 32'd1);
+      power_wait(16'd1, 1, -1, went_on);
+      if (went_on) begin
+        expect_clamped = 0;
+        power_up(8'hf0, 0);
+        check_powered_up();
+        switched_misses_then_down();
+      end
+
+      note("good seen one cycle after the expiry: timed out");
+      set_good(0);
+      power_wait(16'd1, 1, 1, went_on);
+      if (!went_on)
+        check_timed_out(1);
+
+      note("good seen in the cycle of the expiry: the power-up goes on");
+      set_good(0);
+      power_wait(16'd1, 1, 0, went_on);
+      if (went_on) begin
+        expect_clamped = 0;
+        power_up(8'hf0, 0);
+        check_powered_up();
+        switched_misses_then_down();
+      end
+
+      note("good stuck high: the request never rises and the time-out ends the wait");
+      set_good(1);
+      reg_write(A_IRQ_STATUS, 32'h1f);
+      req_rise_cycle = NEVER;
+      write_power_request(1, first, last);
+      wait_stuck_good(16'd1, first, last);
+      if (req_rise_cycle != NEVER)
+        fail($sformatf("vdd_sw_req rose in cycle %0d while good stayed high", req_rise_cycle));
+      check_timed_out(1);
+
+      note("withdrawal in state 1");
+      set_good(0);
+      reg_write(A_IRQ_STATUS, 32'h1f);
+      req_rise_cycle = NEVER;
+      req_fall_cycle = NEVER;
+      write_power_request(1, first, last);
+      while (req_rise_cycle == NEVER && vif.cycle < last + 100)
+        wait_cycles(1);
+      if (req_rise_cycle < first + 2 || req_rise_cycle > last + 2)
+        fail($sformatf("vdd_sw_req rose in cycle %0d, the write took effect between %0d and %0d", req_rise_cycle,
+                       first, last));
+      check_waiting(1, 0);
+      wait_until_cycle(req_rise_cycle + 400);
+      withdraw_power_up(0);
+      // past the cycle in which the time-out would have fallen
+      wait_until_cycle(req_rise_cycle + good_timeout_count(1) + 100);
+      if (req_seen)
+        fail("vdd_sw_req rose again after a withdrawal");
+      reg_expect(A_PWR_STATUS, power_status(0, 0, 1, 0, 0), 32'hff);
+      reg_expect(A_IRQ_STATUS, 32'h02, 32'h13);
+
+      note("good still high at the request, no limit, and a limit written while waiting");
+      set_good(1);
+      reg_write(A_IRQ_STATUS, 32'h1f);
+      reg_write(A_PWR_TIMEOUT, 32'd0);
+      req_rise_cycle = NEVER;
+      req_fall_cycle = NEVER;
+      write_power_request(1, first, last);
+      wait_cycles(300);
+      check_waiting(0, 1);
+      if (req_rise_cycle != NEVER)
+        fail("vdd_sw_req rose while good was still high");
+      good_low = vif.cycle + 10;
+      place_good(0, good_low);
+      wait_until_cycle(good_low + 2);
+      if (req_rise_cycle != good_low + 1)
+        fail($sformatf("vdd_sw_req rose in cycle %0d, good was seen low in cycle %0d", req_rise_cycle, good_low));
+      wait_cycles(1100);
+      reg_write(A_PWR_TIMEOUT, 32'd1);
+      wait_cycles(1100);
+      if (req_fall_cycle != NEVER)
+        fail($sformatf("vdd_sw_req fell in cycle %0d, a limit written while waiting ended the wait", req_fall_cycle));
+      check_waiting(1, 0);
+      withdraw_power_up(0);
+
+      note("the limit written while waiting applies to the next power-up");
+      power_wait(16'd1, 0, 0, went_on);
+      check_timed_out(0);
+
+      note("a power-up after the time-outs and the withdrawal");
+      reg_write(A_PWR_TIMEOUT, {16'd0, GOOD_TIMEOUT_RESET});
+      regulator_manual = 0;
+      expect_clamped = 0;
+      power_up(8'hf0);
+      check_powered_up();
+      miss_pipes = 8'hff;
+      wait_cycles(600);
+      miss_pipes = '0;
+      wait_traffic_done();
+      for (int p = 0; p < PIPES; p++)
+        check_pipe_counters(p);
+    endtask
+
+    // test: the time-out at its reset value with good low throughout, then a power-up
+    task test_timeout_reset();
+      bit went_on;
+      watchdog_cycles = 1400000;
+      start_run();
+      set_service(8'hff, 1);
+      reg_write(A_IRQ_ENABLE, 32'h10);
+      configure_standard();
+      load_hosts();
+      traffic_kind = TRAFFIC_HOSTS;
+      background = 8'h0f;
+      // pipes 0 to 3 stay checked through the long wait at a lower rate, which keeps the run short
+      background_gap = 16;
+      expect_clamped = 1;
+      set_good(0);
+
+      note("time-out at the reset value with good low throughout");
+      reg_expect(A_PWR_TIMEOUT, {16'd0, GOOD_TIMEOUT_RESET});
+      power_wait(GOOD_TIMEOUT_RESET, 0, 0, went_on);
+      check_timed_out(0);
+
+      // pipe 0 rests while the sweep copies its rows, which shortens the sweep
+      note("a power-up after the time-out");
+      background_gap = 2;
+      regulator_manual = 0;
+      expect_clamped = 0;
+      background[0] = 0;
+      power_up(8'hf0);
+      background[0] = 1;
+      check_powered_up();
+      background = 8'hff;
+      wait_cycles_probing(600);
+      stop_background();
+      settle_keys();
+      for (int p = 0; p < PIPES; p++)
+        check_pipe_counters(p);
     endtask
 
     // test: back-to-back descriptors and descriptors earlier service
@@ -3172,12 +3623,44 @@ package ovl_bench_pkg;
         check_pipe_counters(p);
     endtask
 
+    // One March C- pass of pipe 0 right after reset, while every other pipe is idle, counted at the
+    // SRAM models. The ports show no read that nothing compares, so only this count shows one.
+    task march_access_count();
+      bit [31:0] value;
+      longint unsigned reads;
+      longint unsigned writes;
+      int rows = 256 * (MACROS - 2) + 128 * 2;
+      int polls = 0;
+      reads = ovl_sram_counts_pkg::reads;
+      writes = ovl_sram_counts_pkg::writes;
+      reg_write(A_MBIST_START, 32'h01);
+      do begin
+        wait_cycles(100);
+        reg_read(A_MBIST_STATUS, value);
+        polls++;
+      end while (!value[0] && polls < 100);
+      reads = ovl_sram_counts_pkg::reads - reads;
+      writes = ovl_sram_counts_pkg::writes - writes;
+      if (!value[0] || value[8])
+        fail($sformatf("bist of pipe 0 after reset: MBIST_STATUS %h", value));
+      // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0) reads and writes every row five times
+      if (reads != 5 * rows || writes != 5 * rows)
+        fail($sformatf("March C- pass of pipe 0 made %0d reads and %0d writes, expected %0d of each", reads, writes,
+                       5 * rows));
+      else
+        note($sformatf("March C- pass of pipe 0: %0d reads and %0d writes over %0d rows", reads, writes, rows));
+      reg_expect(A_MBIST_FAIL, 32'h0, FAIL_MASK);
+      reg_write(A_IRQ_STATUS, 32'h4);
+      wait_pipes_ready(8'h01);
+    endtask
+
     // test: memory bist out of service, contents after it, refused starts
     task test_mbist();
       bit [31:0] value;
       int polls;
       bit [7:0] tested = 8'h74;
       start_run();
+      march_access_count();
       set_service(8'hff, 1);
       power_up(8'hf0);
       standard_start(8'hff, 1);
@@ -3189,7 +3672,7 @@ package ovl_bench_pkg;
       access_expect(1, A_MBIST_START, 32'h04, 3'd2, AHB_ERROR);
       access_expect(1, A_MBIST_START, 32'h01, 3'd2, AHB_ERROR);
       access_expect(1, A_MBIST_START, 32'h80, 3'd2, AHB_ERROR);
-      reg_expect(A_MBIST_STATUS, 32'h0, 32'h00ff_ffff);
+      reg_expect(A_MBIST_STATUS, 32'h1, 32'h00ff_ffff);
 
       // pipes 2, 4, 5 and 6 out of service, the others busy
       note("pipes 2, 4, 5 and 6 out of service, the others busy");
@@ -3382,6 +3865,8 @@ package ovl_bench_pkg;
         "resets": test_resets();
         "crossing": test_crossing();
         "power": test_power();
+        "timeout": test_timeout();
+        "timeout_reset": test_timeout_reset();
         "service": test_service();
         "mbist": test_mbist();
         default: fail($sformatf("unknown test %s", test_name));
@@ -3401,6 +3886,13 @@ package ovl_bench_pkg;
       regulator_fault = 0;
       regulator_rise_ns = 240.0;
       regulator_fall_ns = 700.0;
+      regulator_manual = 0;
+      good_drive_cycle = NEVER;
+      good_drive_value = 0;
+      req_seen = 0;
+      req_rise_cycle = NEVER;
+      req_fall_cycle = NEVER;
+      miss_pipes = '0;
       ahb_busy = 0;
       vif.ahb_hsel = 0;
       vif.ahb_haddr = '0;
@@ -3464,6 +3956,7 @@ package ovl_bench_pkg;
         check_outputs();
         monitor_results();
       end
+      power_watch();
       drive_descriptors();
       prune_flights();
       if (vif.cycle > watchdog_cycles) begin

@@ -104,6 +104,22 @@ package ovl_ref_pkg;
     return base + offset[7:0];
   endfunction
 
+  // wait for power good
+
+  localparam int GOOD_TIMEOUT_STEP = 1024;
+  localparam bit [15:0] GOOD_TIMEOUT_RESET = 16'h0400;
+
+  // the count of state 1 at which the wait ends, the first cycle in the state counting 0
+  function automatic longint good_timeout_count(bit [15:0] limit);
+    return longint'(limit) * GOOD_TIMEOUT_STEP;
+  endfunction
+
+  // the power-up goes on when the request and the synchronized good are first high together at
+  // good_count; a tie with the time-out goes on
+  function automatic bit good_in_time(bit [15:0] limit, longint good_count);
+    return limit == 0 || good_count <= good_timeout_count(limit);
+  endfunction
+
   // descriptor and result
 
   function automatic bit [255:0] make_descriptor(bit [31:0] sip, bit [31:0] dip, bit [15:0] port,

@@ -145,12 +145,15 @@ module ovl_tb;
         high_ns += 1.0;
       else
         low_ns += 1.0;
-      if (bench.regulator_fault)
-        bus.vdd_sw_good = 0;
-      else if (previous_req && high_ns >= bench.regulator_rise_ns)
-        bus.vdd_sw_good = 1;
-      else if (!previous_req && low_ns >= bench.regulator_fall_ns)
-        bus.vdd_sw_good = 0;
+      // the bench drives good itself on exact core_clk cycles while regulator_manual is set
+      if (!bench.regulator_manual) begin
+        if (bench.regulator_fault)
+          bus.vdd_sw_good = 0;
+        else if (previous_req && high_ns >= bench.regulator_rise_ns)
+          bus.vdd_sw_good = 1;
+        else if (!previous_req && low_ns >= bench.regulator_fall_ns)
+          bus.vdd_sw_good = 0;
+      end
     end
   end
 
