@@ -1,0 +1,14 @@
+# functional ECO on the trimmed top: its new cells are repaired to the margin that the trim leaves
+# the output ports, and new loads on nets of the base hang behind this buffer
+set eco_setup_margin 40
+set eco_isolation_buffer BUFx2_ASAP7_75t_L
+# the new registers' clock leaf, in the threshold flavour of the leaf buffer beside it
+set eco_leaf_buffer BUFx8_ASAP7_75t
+
+# after routing, the new cells are repaired on extracted wires to a small margin, below the base's
+# own slack, so that no path of the base is taken on
+set eco_fix_setup_margin 35
+set eco_fix_hold_margin 5
+
+# nets of the base on paths with less setup slack than this are not read by the new cones
+set eco_critical_slack 60
