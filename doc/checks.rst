@@ -2,13 +2,14 @@ Novarupta-OVL design checks
 ===========================
 
 The sign-off command judges timing at each level, layout, decks and the testbench on RTL and
-netlists. Five checks of the project's own cover what it does not: scan shift through every chain,
+netlists. Checks of the project's own cover what it does not: scan shift through every chain,
 unknown values after reset, the off state of VDD_SW, timing of the top flat with its partitions,
-and the floorplan and power targets that the command does not measure. They read the final
+the alignment of the spine's registers, the hand-off constraints against the sign-off ones, and
+the floorplan and power targets that the command does not measure. They read the final
 netlists, parasitics and layouts of both levels as the flow last wrote them, and never start the
 flow.
 
-``make checks`` runs all five, each to its end, and fails if any failed. Each check prints one line
+``make checks`` runs them all, each to its end, and fails if any failed. Each check prints one line
 that starts with ``PASS`` or ``FAIL`` and writes its figures as a table in ``build/checks``. A
 missing input, tool or report section, a line that cannot be read, a crash or a time-out fails the
 check. ``make checks-selftest`` runs each check once on a deliberately bad input and passes only
@@ -35,6 +36,11 @@ if the check fails there for the expected reason.
      - ``checks-offstate``
      - As above with VDD_SW off, and pipes 0 to 3 match the reference model
      - ``build/checks/offstate.tsv``
+   * - Hand-off constraints
+     - ``checks-handoff_sdc``
+     - The hand-off SDC of each level, mode and corner gives the same worst setup and hold slack at
+       every port as the sign-off constraints, within 0.1 ps, at SS and FF
+     - ``build/checks/handoff_sdc``
    * - Flat timing
      - ``checks-flat``
      - Setup and hold slack of at least 0 in both modes at SS and FF, spine ports within 15 ps
@@ -104,7 +110,13 @@ of every pipe with the reference model, and checks that the clamped results are 
 when the testbench passes with at least 1,000 results checked, the monitor sees no unknown control
 output, the rail was off at least once, and a flop of ``u_pipe4`` was seen unknown when the rail
 returned. The run's plusargs (the test, the rail switched off, the seed and the period) stand in
-``tests/cases/offstate.args``, and the check fails if that file is missing.
+``tests/cases/offstate_power.args``, and the check fails if that file is missing.
+
+A second run takes the ``timeout`` test in the same way (``tests/cases/offstate_timeout.args``): its
+power-ups that time out, with power good low, a withdrawal and power good stuck high keep the rail
+off while the sequencer waits, so the clamps must hold pipes 4 to 7 at 0 with the rail off until a
+power-up completes. It passes under the same rules with at least 100 results checked, and the check
+fails if either run fails.
 
 Flat timing
 -----------

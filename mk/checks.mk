@@ -25,7 +25,8 @@ CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
 # $(call need,CHECK,FILES): a missing input fails the check by name
 need = for file in $(2); do test -s $$file || { echo "FAIL $(1): missing $$file"; exit 1; }; done
 
-.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-alignment checks-targets checks-selftest \
+.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-alignment checks-targets checks-handoff_sdc \
+  checks-selftest \
   checks-bench-inputs
 
 $(CHECK_CELLS): checks/cell_models.py
@@ -60,13 +61,21 @@ checks-function: checks-bench-inputs
 	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,+test=$(CHECK_FUNCTION_TEST) +seed=1 +period_ns=0.943,$(CHECKS)/function.log)
 	@python3 checks/judge.py bench --name function --log $(CHECKS)/function.log --out $(CHECKS)/function.tsv
 
-# the off-state run's plusargs: the power test with VDD_SW switched off, one per line
-CHECK_OFFSTATE_ARGS ?= tests/cases/offstate.args
+# The off-state runs' plusargs, one per line: the power test, and the time-out test with its
+# time-outs and withdrawal, each with VDD_SW switched off whenever power good is low.
+CHECK_OFFSTATE_ARGS ?= tests/cases/offstate_power.args
+CHECK_OFFSTATE_TIMEOUT_ARGS ?= tests/cases/offstate_timeout.args
 
 checks-offstate: checks-bench-inputs
-	@$(call need,offstate,$(CHECK_OFFSTATE_ARGS))
+	@$(call need,offstate,$(CHECK_OFFSTATE_ARGS) $(CHECK_OFFSTATE_TIMEOUT_ARGS))
 	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,$$(tr '\n' ' ' < $(CHECK_OFFSTATE_ARGS)) $(CHECK_RAIL),$(CHECKS)/offstate.log)
-	@python3 checks/judge.py bench --name offstate --min-results 1000 --log $(CHECKS)/offstate.log --out $(CHECKS)/offstate.tsv
+	@$(call netlist_sim,$(CHECKS)/bench/netlist.f,ovl_tb netlist_monitor,$$(tr '\n' ' ' < $(CHECK_OFFSTATE_TIMEOUT_ARGS)) $(CHECK_RAIL),$(CHECKS)/offstate_timeout.log)
+	@failed=0; \
+	python3 checks/judge.py bench --name offstate --min-results 1000 --log $(CHECKS)/offstate.log --out $(CHECKS)/offstate.tsv \
+	  || failed=1; \
+	python3 checks/judge.py bench --name offstate_timeout --min-results 100 --log $(CHECKS)/offstate_timeout.log \
+	  --out $(CHECKS)/offstate_timeout.tsv || failed=1; \
+	test $$failed = 0
 
 # flat timing of the top with its eight partitions, one session for each corner and mode
 checks-flat:
@@ -120,11 +129,15 @@ checks-targets:
 	tail -n +2 $(CHECKS)/targets/ovl_top.tsv >> $(CHECKS)/targets.tsv 2>/dev/null; \
 	if test $$failed = 0; then echo "PASS targets"; else echo "FAIL targets: see $(CHECKS)/targets.tsv"; exit 1; fi
 
+# the hand-off constraints of both levels against sign-off's, port by port
+checks-handoff_sdc:
+	@$(CHECKS_MAKE) views-sdc-check SDC_CHECK=$(CHECKS)/handoff_sdc && echo "PASS handoff_sdc"
+
 # every check, each run to the end; the make fails if any failed
 checks:
 	@mkdir -p $(CHECKS)
 	@set -o pipefail; failed=""; \
-	for check in scan function offstate flat alignment targets; do \
+	for check in scan function offstate flat alignment targets handoff_sdc; do \
 	  $(CHECKS_MAKE) checks-$$check | tee $(CHECKS)/$$check.out || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
@@ -157,6 +170,10 @@ checks-selftest:
 	$(call expect_fail,alignment,checks-alignment,FAIL alignment: no log)
 	$(call expect_fail,flat_scan_enable,checks-flat CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_scan_enable.v,scan enable free on 1 )
 	$(call expect_fail,targets,checks-targets CHECK_TOP_DEF=tests/cases/targets_keep_out.def,keep_out_signal_shapes_M1_M6  1 )
+	@mkdir -p $(SELFTEST)/handoff_sdc_input
+	@sed -f tests/cases/handoff_sdc_budget.sed $(TOP)/handoff/ovl_top_SS.func.sdc > $(SELFTEST)/handoff_sdc_input/ovl_top_SS.func.sdc
+	$(call expect_fail,handoff_sdc,checks-handoff_sdc SDC_CHECK_LEVELS=ovl_top SDC_CHECK_MODES=func SDC_CHECK_CORNERS=SS \
+	  SDC_CHECK_FROM_ovl_top=$(SELFTEST)/handoff_sdc_input,FAIL views-sdc-check: ovl_top_SS.func)
 	@sed -f tests/cases/upf_missing_clamp.sed upf/ovl_top.upf > $(SELFTEST)/ovl_top_missing_clamp.upf
 	$(call expect_fail,upf,checks-upf CHECK_UPF=$(SELFTEST)/ovl_top_missing_clamp.upf,scan_out.0. has no isolation strategy)
 

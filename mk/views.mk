@@ -38,11 +38,17 @@ $(TOP)/views/ovl_top.lef: $(TOP)/views/ovl_top_TT.lib
 
 # $(call handoff_files,LEVEL)
 handoff_files = $(1).gds $(1).lef $(VIEW_CORNERS:%=$(1)_%.lib) $(1).v $(VIEW_CORNERS:%=$(1)_%.spef) \
-  $(VIEW_MODES:%=$(1).%.sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODES:%=$(1)_$(corner).%.sdc))
 
 # $(call handoff_entry,FILE,SOURCE,MAKEFILE,SCRIPT,INPUTS): a manifest row, giving the built file
 # that FILE copies, the make file whose rule builds it, that rule's script and the script's inputs
 handoff_entry = --entry $(1) $(2) $(3) $(4) '$(strip $(5))'
+
+# $(call handoff_sdc_entries,LEVEL): the constraints of each corner and mode
+handoff_sdc_entries = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+  $(call handoff_entry,$(1)_$(corner).$(mode).sdc,$(BUILD)/$(1)/views/$(1)_$(corner).$(mode).sdc,mk/views.mk,\
+    flow/common/handoff_sdc.tcl,constraints/$(1).$(mode).sdc $(BUILD)/$(1)/final/$(1).odb $(HANDOFF_SPEF_$(1)) \
+    $(if $(filter ovl_top,$(1)),$(PIPE_VIEWS)_$(corner).lib))))
 
 HANDOFF_SPEF_ovl_pipe := $(PIPE)/final/ovl_pipe.spef
 HANDOFF_ENTRIES_ovl_pipe := \
@@ -53,7 +59,7 @@ HANDOFF_ENTRIES_ovl_pipe := \
   $(call handoff_entry,ovl_pipe.v,$(PIPE)/final/ovl_pipe.v,Makefile,flow/common/eco.tcl,$(PIPE)/7_route.odb) \
   $(foreach corner,$(VIEW_CORNERS),$(call handoff_entry,ovl_pipe_$(corner).spef,$(HANDOFF_SPEF_ovl_pipe),\
     Makefile,flow/common/eco.tcl,$(PIPE)/7_route.odb)) \
-  $(foreach mode,$(VIEW_MODES),$(call handoff_entry,ovl_pipe.$(mode).sdc,constraints/ovl_pipe.$(mode).sdc,-,-,-))
+  $(call handoff_sdc_entries,ovl_pipe)
 
 HANDOFF_SPEF_ovl_top := $(TOP)/views/ovl_top.spef
 HANDOFF_ENTRIES_ovl_top := \
@@ -64,10 +70,31 @@ HANDOFF_ENTRIES_ovl_top := \
   $(foreach corner,$(VIEW_CORNERS),$(call handoff_entry,ovl_top_$(corner).lib,$(TOP)/views/ovl_top_$(corner).lib,\
     mk/views.mk,flow/common/views.tcl,$(TOP)/final/ovl_top.odb $(TOP)/views/ovl_top.spef \
     $(TOP)/views/ovl_top.views.sdc $(PIPE_VIEWS)_$(corner).lib)) \
-  $(call handoff_entry,ovl_top.v,$(TOP)/final/ovl_top.v,Makefile,flow/ovl_top/clock_trim.tcl,$(TOP)/7_route.odb) \
+  $(call handoff_entry,ovl_top.v,$(TOP)/final/ovl_top.v,Makefile,flow/ovl_top/eco_fix.tcl,$(TOP)/10_eco_route.odb) \
   $(foreach corner,$(VIEW_CORNERS),$(call handoff_entry,ovl_top_$(corner).spef,$(HANDOFF_SPEF_ovl_top),\
     mk/views.mk,flow/common/handoff_spef.tcl,$(TOP)/final/ovl_top.odb)) \
-  $(foreach mode,$(VIEW_MODES),$(call handoff_entry,ovl_top.$(mode).sdc,constraints/ovl_top.$(mode).sdc,-,-,-))
+  $(call handoff_sdc_entries,ovl_top)
+
+# Hand-off constraints: the sign-off constraints of a mode, read on the final layout and its hand-off
+# parasitics at one corner and written out with every port budget as a delay from the clock edge, so
+# that they read without the sign-off command. One session a corner and mode.
+# $(call handoff_timing,LEVEL,CORNER): the session's layout, parasitics and libraries
+handoff_timing = STAGE_IN=$(BUILD)/$(1)/final/$(1).odb VIEW_SPEF=$(HANDOFF_SPEF_$(1)) VIEW_CORNER=$(2) \
+  MACRO_LEFS="$(MACRO_LEFS) $(if $(filter ovl_top,$(1)),$(PIPE_VIEWS).lef)" \
+  VIEW_LIBS="$(call view_libs,$(2)) $(if $(filter ovl_top,$(1)),$(PIPE_VIEWS)_$(2).lib)"
+
+define handoff_sdc_rule
+$(BUILD)/$(1)/views/$(1)_%.$(2).sdc: constraints/$(1).$(2).sdc $(BUILD)/$(1)/final/$(1).def $(HANDOFF_SPEF_$(1)) \
+    flow/common/handoff_sdc.tcl $(if $(filter ovl_top,$(1)),$(PIPE_VIEWS).lef $(PIPE_VIEWS)_%.lib)
+	@mkdir -p $$(@D)
+	@echo "$(1): constraints $(2) at $$*"
+	@HANDOFF_SDC_IN=$$< HANDOFF_SDC_OUT=$$@ $$(call handoff_timing,$(1),$$*) \
+	  $$(call layout,flow/common/handoff_sdc.tcl,$$(@D)/sdc_$$*_$(2).log)
+endef
+$(foreach level,ovl_pipe ovl_top,$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+# kept beside the other views, where make would take them for intermediate files
+.SECONDARY: $(foreach level,ovl_pipe ovl_top,$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEW_MODES:%=$(BUILD)/$(level)/views/$(level)_$(corner).%.sdc)))
 
 define handoff_rules
 $(BUILD)/$(1)/handoff/$(1).gds $(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff/%: $(BUILD)/$(1)/final/%
@@ -86,8 +113,11 @@ $(BUILD)/$(1)/handoff/$(1)_%.spef: $(HANDOFF_SPEF_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(BUILD)/$(1)/handoff/$(1).%.sdc: constraints/$(1).%.sdc
+# Earlier hand-offs held the sign-off constraints as they stand, one file a mode. The manifest admits
+# only listed files, so those copies are removed.
+$(BUILD)/$(1)/handoff/$(1)_%.sdc: $(BUILD)/$(1)/views/$(1)_%.sdc
 	@mkdir -p $$(@D)
+	rm -f $(VIEW_MODES:%=$$(@D)/$(1).%.sdc)
 	cp $$< $$@
 
 $(BUILD)/$(1)/handoff/MANIFEST.tsv: $(addprefix $(BUILD)/$(1)/handoff/,$(call handoff_files,$(1))) \
@@ -98,9 +128,40 @@ endef
 $(eval $(call handoff_rules,ovl_pipe))
 $(eval $(call handoff_rules,ovl_top))
 
+# The hand-off constraints against the sign-off constraints on the final layouts: the worst setup and
+# hold slack at every port, in each mode at SS and FF, must agree within 0.1 ps. Sessions run one at a
+# time. SDC_CHECK_FROM_LEVEL names another folder of hand-off constraints to check.
+SDC_CHECK ?= $(BUILD)/checks/handoff_sdc
+SDC_CHECK_LEVELS ?= ovl_pipe ovl_top
+SDC_CHECK_MODES ?= $(VIEW_MODES)
+SDC_CHECK_CORNERS ?= SS FF
+SDC_CHECK_FROM_ovl_pipe ?= $(PIPE)/handoff
+SDC_CHECK_FROM_ovl_top ?= $(TOP)/handoff
+
+# $(call sdc_slacks,LEVEL,CORNER,SDC,NAME)
+sdc_slacks = ( SLACKS_SDC=$(3) SLACKS_OUT=$(SDC_CHECK)/$(4).tsv $(call handoff_timing,$(1),$(2)) \
+  $(call layout,checks/handoff_sdc_slacks.tcl,$(SDC_CHECK)/$(4).log) )
+
+# $(call sdc_check,LEVEL,MODE,CORNER)
+sdc_check = $(call sdc_slacks,$(1),$(3),constraints/$(1).$(2).sdc,$(1)_$(3).$(2).signoff) && \
+  $(call sdc_slacks,$(1),$(3),$(SDC_CHECK_FROM_$(1))/$(1)_$(3).$(2).sdc,$(1)_$(3).$(2).handoff) && \
+  tclsh checks/handoff_sdc_compare.tcl $(SDC_CHECK)/$(1)_$(3).$(2).signoff.tsv $(SDC_CHECK)/$(1)_$(3).$(2).handoff.tsv \
+    "$(1) $(2) $(3)"
+
+.PHONY: views-sdc-check
+views-sdc-check:
+	@$(call need,views-sdc-check,$(foreach level,$(SDC_CHECK_LEVELS),$(BUILD)/$(level)/final/$(level).odb \
+	  $(HANDOFF_SPEF_$(level)) $(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
+	  $(SDC_CHECK_FROM_$(level))/$(level)_$(corner).$(mode).sdc))))
+	@mkdir -p $(SDC_CHECK)
+	@failed=""; \
+	$(foreach level,$(SDC_CHECK_LEVELS),$(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
+	  { $(call sdc_check,$(level),$(mode),$(corner)); } || failed="$$failed $(level)_$(corner).$(mode)";))) \
+	test -z "$$failed" || { echo "FAIL views-sdc-check:$$failed"; exit 1; }
+
 # Targets: views-ovl_top writes the top's abstract and the Liberty of each corner, views fills both
-# hand-off folders, and views-commit copies both levels' abstracts and Liberty to views/, where
-# sign-off holds them equal to the hand-off's.
+# hand-off folders, views-sdc-check holds their constraints to sign-off's, and views-commit copies
+# both levels' abstracts and Liberty to views/, where sign-off holds them equal to the hand-off's.
 .PHONY: views-ovl_top views views-commit
 views-ovl_top: $(TOP)/views/ovl_top.lef $(VIEW_CORNERS:%=$(TOP)/views/ovl_top_%.lib)
 views: $(PIPE)/handoff/MANIFEST.tsv $(TOP)/handoff/MANIFEST.tsv
