@@ -37,8 +37,9 @@ committed copies equal to those of the hand-off.
    * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
      - Parasitics. The kit's extraction rules hold one model, so the three files of a level are
        copies of one extraction. The top's is a full extraction with couplings of the final layout.
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - Constraints of each mode, copies of ``constraints/``
+   * - ``<level>_SS.func.sdc``, ``<level>_SS.shift.sdc``, and the same for TT and FF
+     - Constraints of each mode at each corner, generated from those of ``constraints/`` on the
+       final layout
    * - ``MANIFEST.tsv``
      - Size and SHA-256 of every file, with the built file it copies and the rule, script and inputs
        that built it
@@ -49,9 +50,64 @@ map is ``signoff/ovl_top.bumps.toml``, generated from the bump pins of the final
 
 The SRAMs of the kit have no layout, so their instances are empty cells in both GDS files, and their
 timing views are typical only. Every timing figure of the Liberty views therefore rests on those
-models under a 10% derate and is an estimate. The constraints take their port delays from the mean
-clock arrival at the registers of their level through the SDC procedures of the sign-off command, so
-they are read where that command is installed. An SDC for other tools is not produced yet.
+models under a 10% derate and is an estimate.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` count every port budget from the mean clock arrival at the
+registers of their level, through SDC procedures of the sign-off command. These procedures pick one
+register clock pin whose arrival stands for the mean, and the budget counts from the arrival at that
+pin. The arrival differs by corner, so ``make views`` writes one file for each mode and corner
+with ``flow/common/handoff_sdc.tcl``. The script reads the sign-off constraints on the final layout
+and its hand-off parasitics, and writes them out again with each budget as a plain delay from the
+clock edge and the clocks propagated. An input's late delay adds the late arrival at that pin and its
+early delay the early arrival. An output's late delay subtracts the early arrival and its early delay
+the late one. The files need no procedure of the sign-off command. The first line of each names the
+script and its inputs, and a comment gives the arrivals used.
+
+.. list-table:: Reference arrivals of the release 1.0 layout in both modes, early and late, derates
+   included
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``ovl_pipe``
+     - ``core_clk``
+     - 265.4 and 314.8 ps
+     - 193.2 and 226.4 ps
+     - 152.3 and 177.7 ps
+   * - ``ovl_top``
+     - ``core_clk``
+     - 622.2 and 717.0 ps
+     - 457.0 and 525.1 ps
+     - 362.1 and 415.2 ps
+   * - ``ovl_top``
+     - ``hclk``
+     - 159.4 and 185.9 ps
+     - 118.6 and 137.2 ps
+     - 95.4 and 110.1 ps
+
+Sign-off removes the common-path pessimism between a port's launching register and the register that
+stands for the mean, so each output budget is given back the derate spread of the clock path that
+the two share. The hand-off files carry this credit in each output delay, split by port. It reaches
+25.5 ps in the partition (at FF) and 85.9 ps at the top (at SS). Flat timing at chip level does not
+give this credit, because a capturing register outside the block shares none of its tree. Where
+several registers launch paths to one port, as at the clamped results of pipes 4 to 7, the port
+takes the credit of its worst path. Its worst slack is then the same as in sign-off, and its other
+paths can differ.
+
+``make views-sdc-check`` times every port of both levels in each mode at SS and FF, once with the
+sign-off constraints and once with the hand-off files, and fails when the worst setup or hold slack
+at a port differs by more than 0.1 ps or is timed by only one of them. On the release 1.0 layout the
+two agree within 0.002 ps at every port, 671 timed of 715 in the partition and 2,358 of 2,711 at the
+top, and a run at TT agrees within 0.001 ps; on the layout with the power-good time-out they agree
+within 0.002 ps as well. ``make checks`` runs this check, and its self-test moves one budget by 1 ns
+and sees it fail. The numbers hold for the layout that they were
+generated from, so ``make views`` writes them again after every new layout.
 
 Pins
 ----
@@ -256,8 +312,11 @@ map, Power control) gives. Cycles are of ``core_clk``.
      - What happens
      - Ends
    * - 1, waiting for power good
-     - ``vdd_sw_req`` rises once the synchronized ``vdd_sw_good`` (``PWR_STATUS`` bit 4) reads low
-     - when ``vdd_sw_good`` has risen and passed the synchronizer
+     - ``vdd_sw_req`` rises once the synchronized ``vdd_sw_good`` (``PWR_STATUS`` bit 4) reads low.
+       The wait is bounded by ``PWR_TIMEOUT``, taken as the state is entered.
+     - when ``vdd_sw_good`` has risen and passed the synchronizer; or, back to state 0, after
+       ``PWR_TIMEOUT`` x 1,024 + 1 cycles without it, or one cycle after a write of 0 to
+       ``PWR_CTRL``
    * - 2, resets held with clocks running
      - The partition clocks of pipes 4 to 7 open with their resets held. The resets are released
        after 21 cycles, and the clamps one cycle later (``PWR_STATUS`` bit 5 falls).
@@ -292,9 +351,28 @@ map, Power control) gives. Cycles are of ``core_clk``.
 If the synchronized ``vdd_sw_good`` is low in states 2 to 5, the clamps close at the next edge,
 pipes 4 to 7 leave service and the mask, reads to them end with ERROR, and the sequencer enters
 state 6 and finishes as above. The event sets ``IRQ_STATUS`` bit 0 and clears ``PWR_CTRL`` bit 0, so
-the pipes stay off until software writes 1 again. The sequencer has no time-out. If good never rises
-after a request, it waits in state 1, and only ``core_rst_n`` takes it out, because a write to
-``PWR_CTRL`` takes effect only when a sequence ends.
+the pipes stay off until software writes 1 again.
+
+.. list-table:: A power-up that does not complete, from state 1
+   :header-rows: 1
+
+   * - Event
+     - What happens
+     - Software sees
+   * - No power good within ``PWR_TIMEOUT`` steps of 1,024 cycles (0x400 at reset, 0.99 ms at
+       1.06 GHz), or power good that never fell, so that ``vdd_sw_req`` never rose
+     - ``vdd_sw_req`` falls and the sequencer returns to state 0. The clamps stay closed and
+       pipes 4 to 7 stay in reset with their clocks gated. ``PWR_CTRL`` bit 0 is cleared one cycle
+       later.
+     - ``IRQ_STATUS`` bits 4 and 1, ``PWR_STATUS`` bit 7 until the next power-up starts
+   * - A write of 0 to ``PWR_CTRL``
+     - The same, without the error flag
+     - ``IRQ_STATUS`` bit 1
+
+A regulator fault on the board therefore needs no ``core_rst_n``: software reads the flag, mends or
+waits for the regulator, and writes 1 to ``PWR_CTRL`` again. A ``PWR_TIMEOUT`` of 0 waits without
+limit, as release 1.0 did. A write to ``PWR_CTRL`` in any other state takes effect when the sequence
+ends.
 
 Loss of ``vdd_sw_good``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +569,9 @@ Registers are listed in the Novarupta-OVL interface (Register map). After ``core
    ``PWR_STATUS`` bits 2:0 to read 4.
 
 ``IRQ_ENABLE`` selects which events drive ``ahb_irq``: the loss of VDD_SW good, the end of a power
-sequence, the end of memory BIST and a dropped insert. To turn pipes 4 to 7 off, write 0 to
+sequence, the end of memory BIST, a dropped insert and a power-good time-out. Where the board's
+regulator takes longer than about a millisecond to raise its good signal, write the time-out into
+``PWR_TIMEOUT`` before step 6. To turn pipes 4 to 7 off, write 0 to
 ``PWR_CTRL`` and wait for ``IRQ_STATUS`` bit 1.
 
 Open items
@@ -513,7 +593,14 @@ so the design is released but not signed off in full.
        (Novarupta-OVL specification, Budgets), and flat timing across both levels meets setup
        (+35.6 ps at SS) and hold (+5.4 ps at FF) with it.
    * - SDC for tools other than the sign-off command
-     - Not produced. The hand-off's constraints read the sign-off command's SDC procedures.
+     - Produced for each mode and corner, and held equal to the sign-off constraints port by port
+       (Views, Hand-off constraints). Its output budgets carry sign-off's common-path credit.
+   * - Power-good time-out (release 1.1)
+     - In the RTL and, by a functional ECO, in the top's layout; the first ECO build passed the
+       top's sign-off (run record "ovl_top: power-good time-out as an ECO"). Release 1.1 is not
+       declared yet: the release run of both levels from a clean clone is to come. The views in
+       ``views/`` are those of the ECO build whose route holds the untouched nets. The ECO moves
+       the spine alignment from 21.7 ps to 22.5 ps, by coupling onto the clock trunk.
 
 The top's drop is 1.58% at most (VDD_SW) against its 2.0%, its DRC deck finds no marker outside the
 stock rules, and the scan shift and off-state simulations pass (run records "ovl_top: sign-off" and

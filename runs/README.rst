@@ -37,4 +37,7 @@ Run                                              Stage     WNS (ns) TNS (ns) Hol
 `ovl_top release 1.0 trim <release_1.0.rst>`_    trim      +0.036   0.000    +0.014    0        0   5,748
 `ovl_pipe release 1.0 <release_1.0.rst>`_        sign-off  +0.045   0.000    +0.009    0        0   3,155
 `ovl_top release 1.0 <release_1.0.rst>`_         sign-off  +0.045   0.000    +0.010    0        0   5,748
+`ovl_top ECO build 1 <ovl_top_eco.rst>`_         ECO       +0.017   0.000    +0.014    0        0   5,822
+`ovl_top ECO sign-off 1 <ovl_top_eco.rst>`_      sign-off  +0.039   0.000    +0.010    0        0   5,822
+`ovl_top ECO held route <ovl_top_eco.rst>`_      ECO       +0.018   0.000    +0.014    0        0   5,822
 ================================================ ========= ======== ======== ========= ======== === ===============
