@@ -6,7 +6,7 @@ Why
 
 Release 1.0's power sequencer waited for ``vdd_sw_good`` without limit after a power-up request, and
 ignored a write to ``PWR_CTRL`` until the sequence ended, so a regulator fault on the board needed
-``core_rst_n``, which also resets pipes 0 to 3 and the tables. The RTL change (commit 9591241) adds
+``core_rst_n``, which also resets pipes 0 to 3 and the tables. The RTL change (commit 4b0feac) adds
 ``PWR_TIMEOUT`` and a withdrawal of a waiting power-up (Novarupta-OVL interface, Power control). It
 goes into release 1.0's routed and trimmed top as a functional ECO, so that what was signed off
 stays where it was (Novarupta-OVL specification, Late changes). The partition is not changed.
@@ -37,7 +37,7 @@ at SS, hold at FF).
      - -212.0
      - +12.8
      - 16 levels of compare before the state register
-   * - The wait counted down in steps from the limit taken as it starts (RTL of commit 9591241)
+   * - The wait counted down in steps from the limit taken as it starts (RTL of commit 4b0feac)
      - -105.9
      - +12.8
      - the new registers' leaves launched up to 100 ps after their capturing registers, and the
@@ -93,7 +93,7 @@ cells and adds one buffer.
 First build and its sign-off
 ----------------------------
 
-The first build (commit 7a8b0e1, views of commit 2ac413c) routed the ECO's nets with the router's
+The first build (an earlier form of the stages, not kept in the history) routed the ECO's nets with the router's
 defaults. ``signoff run signoff/ovl_top.toml`` on it, whole, at ``-j 12``:
 
 .. include:: ovl_top_eco_signoff.txt
@@ -135,7 +135,7 @@ The router also moved the wires of 475 nets whose connections the change did not
 Held nets
 ---------
 
-Commit 4653cc9 holds every net that the change did not touch during both ECO routes: it is made
+Commit 38e5314 holds every net that the change did not touch during both ECO routes: it is made
 special, which the router takes as fixed metal, and plain again afterwards. Nets with M1 or M2
 shapes over a new cell stay free (about 640), since they would shut its pins in; a net named in a
 violation is freed for a second round. On the same patch: 166 untouched nets moved, router
