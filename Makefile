@@ -371,6 +371,12 @@ $(TOP)/eco/frozen.toml: $(TOP)/final/ovl_top.def $(TOP)/8_trim.def scripts/eco_f
 frozen-commit: $(TOP)/eco/frozen.toml
 	cp $< signoff/ovl_top.frozen.toml
 
+# the ECO's counts of cells and nets for the run record, from the same two layouts
+$(TOP)/eco/counts.txt: $(TOP)/final/ovl_top.def $(TOP)/8_trim.def scripts/eco_counts.py
+	@python3 scripts/eco_counts.py --start $(TOP)/8_trim.def --final $< --out $@
+.PHONY: eco-counts
+eco-counts: $(TOP)/eco/counts.txt
+
 # the partitions' own GDS goes into their instances, mirrored in the south row by the DEF
 $(TOP)/final/ovl_top.gds: $(TOP)/final/ovl_top.def $(PIPE)/final/ovl_pipe.gds flow/common/merge_gds.py
 	@echo "ovl_top: GDS"
