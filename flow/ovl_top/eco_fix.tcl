@@ -11,6 +11,7 @@ read_spef -corner fast $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers]
 global_route -allow_congestion
 global_route -start_incremental
 
@@ -96,6 +97,7 @@ global_route -end_incremental -congestion_iterations 0 -congestion_report_file $
 puts "eco fix: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
 
 set violations [eco_route_held $::env(STAGE_OUT) $top_layer]
+eco_trunk_keepout_remove $keepout
 filler_placement -prefix ECO_FILL_ $fill_cells
 global_connect
 check_placement

@@ -2,7 +2,8 @@
 # already in the design to make room, so each net that the ECO did not touch is made special for
 # the route, which the router takes as fixed metal, and returned to a plain net after it. Nets with
 # M1 or M2 shapes over a new cell stay free, since they would shut its pins in. A net that the
-# route then finds in a violation is freed too, and the route runs again, at most three times.
+# route then finds in a violation is freed too, clock nets aside, and the route runs again, at most
+# three times.
 
 # the ECO's cells are named eco_*, and its registers are those of the patch
 proc eco_new_cell {inst} {
@@ -87,6 +88,8 @@ proc eco_route_held {out top_layer} {
     }
     set named 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
       if {![dict exists $free $name]} {
         dict set free $name 1
         incr named
@@ -96,4 +99,149 @@ proc eco_route_held {out top_layer} {
     if {$named == 0} break
   }
   return $violations
+}
+
+# Keep-out beside the clock trunk. A wire of the ECO that runs along the trunk loads it by coupling:
+# the trunk is held as fixed metal during the route, so its double spacing no longer keeps new
+# wires off, and on the segments around the middle of the spine such wires slowed one half of the
+# tree more than the other, which moved the registers on both sides of the spine ports apart.
+# During the ECO's routes, each trunk wire of 1 um or more on the named layers gets obstructions
+# along both long sides, one track a row, from 0.1 um out to the given width; each row is cut back
+# to 0.1 um from any wire or via of another net that already stands there, which stays as it is.
+# The obstructions are taken out before the database is written.
+proc eco_trunk_net {name} {
+  return [expr {[string match clock_trunk* $name] || [string match clock_tap_* $name] || [string match clock_entry* $name]}]
+}
+
+proc eco_trunk_keepout_create {band layers} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDefUnits]
+  set b [expr {int(round($band * $dbu))}]
+  set clear [expr {int(round(0.1 * $dbu))}]
+  set least [expr {int(round(0.2 * $dbu))}]
+  set bin [expr {5 * $dbu}]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set bins {}
+  set trunk {}
+  set count 0
+  foreach net [$block getNets] {
+    set boxes {}
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          set layer [$sbox getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+          lappend boxes [list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] 0]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $itr begin $wire
+      while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} continue
+          foreach name [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]] {
+            if {$name in $layers} {
+              lappend boxes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+            }
+          }
+          continue
+        }
+        set layer [$shape getTechLayer]
+        if {[$layer getName] ni $layers} continue
+        set long [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) >= $dbu}]
+        lappend boxes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [expr {$long && [eco_trunk_net [$net getName]]}]]
+      }
+    }
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1 is_trunk
+      set entry [list [incr count] $layer $x0 $y0 $x1 $y1]
+      if {$is_trunk} {
+        lappend trunk $entry
+      }
+      for {set x [expr {($x0 - $clear) / $bin}]} {$x <= ($x1 + $clear) / $bin} {incr x} {
+        for {set y [expr {($y0 - $clear) / $bin}]} {$y <= ($y1 + $clear) / $bin} {incr y} {
+          dict lappend bins $x,$y $entry
+        }
+      }
+    }
+  }
+  set made {}
+  foreach entry $trunk {
+    lassign $entry id layer x0 y0 x1 y1
+    set pitch [[$tech findLayer $layer] getPitch]
+    set rows [expr {int(ceil(double($b) / $pitch))}]
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    set strips {}
+    # the first row starts beyond the trunk's non-default spacing, so that the trunk stays legal
+    set start $clear
+    for {set row 0} {$row < $rows} {incr row} {
+      set near [expr {$start + $row * $pitch}]
+      set far [expr {$near + $pitch}]
+      if {$horizontal} {
+        lappend strips [list $x0 [expr {$y1 + $near}] $x1 [expr {$y1 + $far}]]
+        lappend strips [list $x0 [expr {$y0 - $far}] $x1 [expr {$y0 - $near}]]
+      } else {
+        lappend strips [list [expr {$x1 + $near}] $y0 [expr {$x1 + $far}] $y1]
+        lappend strips [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1]
+      }
+    }
+    foreach strip $strips {
+      lassign $strip sx0 sy0 sx1 sy1
+      set cuts {}
+      set seen {}
+      for {set x [expr {$sx0 / $bin}]} {$x <= $sx1 / $bin} {incr x} {
+        for {set y [expr {$sy0 / $bin}]} {$y <= $sy1 / $bin} {incr y} {
+          if {![dict exists $bins $x,$y]} continue
+          foreach other [dict get $bins $x,$y] {
+            lassign $other oid olayer ox0 oy0 ox1 oy1
+            if {$oid == $id || $olayer ne $layer || [dict exists $seen $oid]} continue
+            dict set seen $oid 1
+            set ox0 [expr {$ox0 - $clear}]
+            set oy0 [expr {$oy0 - $clear}]
+            set ox1 [expr {$ox1 + $clear}]
+            set oy1 [expr {$oy1 + $clear}]
+            if {$ox0 >= $sx1 || $ox1 <= $sx0 || $oy0 >= $sy1 || $oy1 <= $sy0} continue
+            lappend cuts [expr {$horizontal ? [list $ox0 $ox1] : [list $oy0 $oy1]}]
+          }
+        }
+      }
+      set from [expr {$horizontal ? $sx0 : $sy0}]
+      set to [expr {$horizontal ? $sx1 : $sy1}]
+      set pieces {}
+      set at $from
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut c0 c1
+        if {$c0 > $at} {
+          lappend pieces [list $at [expr {min($c0, $to)}]]
+        }
+        set at [expr {max($at, $c1)}]
+      }
+      if {$at < $to} {
+        lappend pieces [list $at $to]
+      }
+      foreach piece $pieces {
+        lassign $piece p0 p1
+        if {$p1 - $p0 < $least} continue
+        if {$horizontal} {
+          lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] $p0 $sy0 $p1 $sy1]
+        } else {
+          lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] $sx0 $p0 $sx1 $p1]
+        }
+      }
+    }
+  }
+  puts "eco: [llength $made] obstructions beside the clock trunk on $layers, $band um out"
+  return $made
+}
+
+proc eco_trunk_keepout_remove {made} {
+  foreach obstruction $made {
+    odb::dbObstruction_destroy $obstruction
+  }
 }

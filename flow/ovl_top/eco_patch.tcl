@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open_corners.tcl
 source $::env(FLOW_BLOCK)/eco_settings.tcl
 source $::env(ECO_PATCH)
+source $::env(FLOW_BLOCK)/eco_hold.tcl
 
+set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -478,6 +480,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_iterations 0 -congestion_report_file $::env(STAGE_OUT).congestion.rpt
+eco_trunk_keepout_remove $keepout
 
 # the patch's counts, for the run record
 set moved 0

@@ -12,3 +12,8 @@ set eco_fix_hold_margin 5
 
 # nets of the base on paths with less setup slack than this are not read by the new cones
 set eco_critical_slack 60
+
+# the ECO's wires keep this far from the clock trunk's long wires on these layers (um), where the
+# trunk runs along the spine
+set eco_trunk_keepout 1.0
+set eco_trunk_keepout_layers {M6}
