@@ -333,7 +333,8 @@ $(TOP)/eco/patch.tcl: $(TOP)/synth/ovl_top.v $(TOP)/base/ovl_top.v $(TOP)/8_trim
 	  > $(@D)/patch.log 2>&1 \
 	  || { tail -20 $(@D)/patch.log; rm -f $@; exit 1; }
 
-$(TOP)/9_eco.odb: $(TOP)/8_trim.odb $(TOP)/eco/patch.tcl $(TOP_TCL) flow/ovl_top/eco_patch.tcl flow/ovl_top/eco_settings.tcl
+$(TOP)/9_eco.odb: $(TOP)/8_trim.odb $(TOP)/eco/patch.tcl $(TOP_TCL) flow/ovl_top/eco_patch.tcl flow/ovl_top/eco_hold.tcl \
+    flow/ovl_top/eco_settings.tcl
 	@echo "ovl_top: flow/ovl_top/eco_patch.tcl"
 	@ECO_PATCH=$(TOP)/eco/patch.tcl $(call top_stage,flow/ovl_top/eco_patch.tcl,$<,$(TOP)/9_eco)
 

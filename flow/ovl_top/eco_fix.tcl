@@ -11,7 +11,7 @@ read_spef -corner fast $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers]
+set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers {*}$eco_trunk_keepout_global]
 global_route -allow_congestion
 global_route -start_incremental
 
@@ -94,6 +94,8 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_iterations 0 -congestion_report_file $::env(STAGE_OUT).congestion.rpt
+eco_trunk_keepout_remove $keepout
+set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers {*}$eco_trunk_keepout_detail]
 puts "eco fix: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
 
 set violations [eco_route_held $::env(STAGE_OUT) $top_layer]

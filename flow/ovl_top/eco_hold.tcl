@@ -106,19 +106,21 @@ proc eco_route_held {out top_layer} {
 # wires off, and on the segments around the middle of the spine such wires slowed one half of the
 # tree more than the other, which moved the registers on both sides of the spine ports apart.
 # During the ECO's routes, each trunk wire of 1 um or more on the named layers gets obstructions
-# along both long sides, one track a row, from 0.1 um out to the given width; each row is cut back
-# to 0.1 um from any wire or via of another net that already stands there, which stays as it is.
-# The obstructions are taken out before the database is written.
+# along both long sides, one track a row, from a start distance out to the given width; each row
+# is cut back to a clearance from any wire or via of another net that already stands there, which
+# stays as it is. For the global route, which reads them only as lost capacity, they start at the
+# next track; for the detailed route they keep the trunk's double spacing and the other wires'
+# spacing, which the router checks. They are taken out before the database is written.
 proc eco_trunk_net {name} {
   return [expr {[string match clock_trunk* $name] || [string match clock_tap_* $name] || [string match clock_entry* $name]}]
 }
 
-proc eco_trunk_keepout_create {band layers} {
+proc eco_trunk_keepout_create {band layers start_um clear_um} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDefUnits]
   set b [expr {int(round($band * $dbu))}]
-  set clear [expr {int(round(0.1 * $dbu))}]
+  set clear [expr {int(round($clear_um * $dbu))}]
   set least [expr {int(round(0.2 * $dbu))}]
   set bin [expr {5 * $dbu}]
   set itr [odb::dbWireShapeItr]
@@ -178,8 +180,7 @@ proc eco_trunk_keepout_create {band layers} {
     set rows [expr {int(ceil(double($b) / $pitch))}]
     set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
     set strips {}
-    # the first row starts beyond the trunk's non-default spacing, so that the trunk stays legal
-    set start $clear
+    set start [expr {int(round($start_um * $dbu))}]
     for {set row 0} {$row < $rows} {incr row} {
       set near [expr {$start + $row * $pitch}]
       set far [expr {$near + $pitch}]

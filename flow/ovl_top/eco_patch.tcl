@@ -8,7 +8,7 @@ source $::env(FLOW_BLOCK)/eco_settings.tcl
 source $::env(ECO_PATCH)
 source $::env(FLOW_BLOCK)/eco_hold.tcl
 
-set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers]
+set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers {*}$eco_trunk_keepout_global]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment

@@ -6,7 +6,7 @@ source $::env(FLOW_BLOCK)/eco_settings.tcl
 source $::env(FLOW_BLOCK)/eco_hold.tcl
 source $::env(ECO_PATCH)
 eco_read_registers
-set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers]
+set keepout [eco_trunk_keepout_create $eco_trunk_keepout $eco_trunk_keepout_layers {*}$eco_trunk_keepout_detail]
 set violations [eco_route_held $::env(STAGE_OUT) $top_layer]
 eco_trunk_keepout_remove $keepout
 

@@ -17,3 +17,6 @@ set eco_critical_slack 60
 # trunk runs along the spine
 set eco_trunk_keepout 1.0
 set eco_trunk_keepout_layers {M6}
+# where the rows start and how far they stay from other wires (um): in global and detailed routing
+set eco_trunk_keepout_global {0.032 0.05}
+set eco_trunk_keepout_detail {0.1 0.1}
