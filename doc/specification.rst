@@ -1176,6 +1176,10 @@ stages follow the trim:
   flops. The changed nets are routed globally again;
 - ``10_eco_route`` routes them in detail, every other net held as fixed metal for the route but
   those with M1 or M2 shapes over a new cell, which would shut its pins in;
+- in both routes, obstructions along the clock trunk's M6 wires, out to 1 um, keep the ECO's wires
+  off the trunk, which the held nets' fixed metal no longer guards by its double spacing. They
+  start at the trunk's next track for the global route and 0.1 um out for the detailed route,
+  stop short of wires already there, and are removed before each database is written;
 - ``11_eco_fix`` sizes and buffers the ECO's own cells against the extracted wires of the routed
   ECO, to 35 ps of setup and 5 ps of hold, with every cell of the release held.
 
@@ -1186,10 +1190,12 @@ netlist with the new RTL's synthesis. The partition is not changed.
 
 For the power-good time-out the patch copies 449 cells of new logic and adds 47 registers and 450
 buffers on nets of the release, and sweeps 215 cells; 1,404 nets are routed again, and no cell of
-the release moves or changes size or flavour. The route also moves the wires of 166 nets whose
-connections did not change, those over the new cells (475 before the other nets were held), and
-the new wires near the clock trunk slow it by coupling, which moves the spine alignment from
-21.7 ps to 22.5 ps (run record "ovl_top: power-good time-out as an ECO").
+the release moves or changes size or flavour. The route also moves the wires of 181 nets whose
+connections did not change, those over the new cells (475 before the other nets were held). The
+trunk's halves come out 1.45 ps (west) and 1.18 ps (east) later than in the release, by coupling
+to the new wires that cross it, and the spine alignment stays at the release's 21.7 ps; without the
+keep-out, new wires along the trunk made it 22.5 ps (run record "ovl_top: power-good time-out as
+an ECO").
 
 Verification
 ------------

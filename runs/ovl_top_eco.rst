@@ -157,6 +157,90 @@ unknowns after reset (29,242 samples), both off-state runs (39,202 and 20,517 sa
 past a clamp), flat timing (+17.6 ps, +5.5 ps) and the hand-off SDCs (within 0.002 ps) pass; the
 spine alignment fails at 22.5 ps, as listed.
 
+Keep-out beside the clock trunk
+-------------------------------
+
+Both builds above moved the spine alignment from 21.7 ps to 22.5 ps or more. Clock arrivals in
+flat timing at SS, the ECO against release 1.0, show where: nothing changes up to the trunk's last
+repeater before its middle, the segment into the middle buffer (``clock_trunk_2``) comes 1.03 ps
+later, and the halves 2.34 ps (west) and 1.71 ps (east) later, so that the top's registers behind
+the west half drift from the partitions' registers behind the east half. Parallel runs on M6
+within 0.3 um of the trunk's wires, counted from the two databases, put the cause on a few of the
+ECO's own nets: ``eco_net_106`` along ``clock_trunk_2`` for 14.3 um and along ``clock_trunk_west_1``
+for 11.8 um, the buffered base nets ``eco_iso_net_33``, ``266``, ``370``, ``401`` and ``158``
+along the same segments, most of them one track from the trunk. The trunk is held as fixed metal
+during the ECO's route, so the router no longer keeps its double spacing from it.
+
+The ECO's routes now put obstructions along the trunk's M6 wires (``eco_trunk_keepout_create`` in
+``flow/ovl_top/eco_hold.tcl``, settings in ``eco_settings.tcl``) and remove them before each
+database is written. Each row, one track wide, out to 1 um, is cut back where a wire of another
+net already stands, which the ECO does not move. Each row below is a build of the ECO stages on
+the same base; the alignment and the trunk's delays are from flat timing at SS in ``func`` (the
+alignment computed as ``checks-alignment`` does), the counts from ``scripts/eco_counts.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Spine alignment (ps)
+     - Trunk middle, west, east (ps later than release 1.0)
+     - Untouched nets moved
+     - What it showed
+   * - Held route, no keep-out
+     - 22.5
+     - +1.03, +2.34, +1.71
+     - 166
+     - the ECO's wires one track from the trunk
+   * - Strips of 0.4 um beside the trunk on each of its layers, not cut
+     - not taken
+     - not taken
+     - not counted
+     - 3,510 router violations after three rounds: strips over other nets' wires and pins
+   * - Rows of 0.4 um on M6 touching the trunk, cut 0.1 um from other wires
+     - 25.4
+     - not taken
+     - not counted
+     - a strip that touches the trunk is a router violation; rows cut whole by one wire leave gaps
+   * - As above, starting 0.04 um from the trunk
+     - 23.6
+     - not taken
+     - not counted
+     - worse: the ECO's wires took the gaps
+   * - No keep-out; fill with a base wire on M1 or M2 over it kept, so that the new cells land
+       where no base net has to move
+     - 24.0
+     - +7.2 to +9.5 at the taps
+     - 12
+     - 208 more cells: the new cells spread further, and their nets cross and follow the trunk more
+   * - Rows one track a row out to 1 um from the trunk's next track, cut 0.05 um from other wires
+     - 40.5
+     - +37.5, +53.6, +48.3
+     - 380
+     - the trunk itself was named in the router's violations, freed and routed again
+   * - Rows from 0.1 um, cut 0.1 um from other wires; clock nets never freed
+     - 22.5
+     - +0.62, +1.72, +1.05
+     - 174
+     - new wires ran between the trunk's parallel wires around the middle, where the rows are cut
+   * - As above in detailed routing, and from the next track, cut 0.05 um, in global routing
+       (commit 0400340)
+     - 21.7
+     - +0.73, +1.45, +1.18
+     - 181
+     - release 1.0's figure and worst port (``u_pipe3/bc_data[34]``, 21.677 ps in both)
+   * - The same with fill under base wires kept
+     - 23.8
+     - +4.07, +8.58, +7.04
+     - 7
+     - the spread cells' repair nets ran between the trunk's wires
+
+The last form but one is the flow's. The global route reads obstructions only as lost capacity, so
+its rows may reach the trunk's next track; the detailed route checks them as metal, so they keep
+the trunk's double spacing and 0.1 um from other wires. The keep-out leaves the trunk's halves
+0.27 ps apart where they were 0.63 ps apart without it. Keeping fill under the base's wires is the
+only form that brings the untouched nets that move near zero (7 and 12), and it costs the
+alignment 2.1 ps or more: it is not taken, and the moved nets stay open.
+
 The partition
 -------------
 
@@ -193,6 +277,6 @@ Open
 - The top's whole sign-off of the held-route build (its clock audit and DRC have not run to the
   end), then the release run of both levels from a clean clone, and
   ``runs/signoff.csv`` from that build.
-- The spine alignment is 0.8 ps to 1.3 ps worse than release 1.0's (coupling onto the clock trunk).
-- 166 untouched nets still move, those over the new cells' pins.
+- 181 untouched nets still move, those over the new cells' pins (7 with the fill under the base's
+  wires kept, at 2.1 ps of alignment, above).
 - The AHB bridge mutant survives its new bench case (README, Status).
