@@ -141,8 +141,9 @@ off-state and flat timing checks pass, and the spine alignment check fails at 21
        collapsing rail, and a loss of power good while on left the clamps open.
      - The request rises only after power good has been seen low, and a loss of power good while on
        clamps at once and is flagged, with the rest of its handling in S3 (Power domains and
-       sequencing).
-     - bench run power
+       sequencing). Since release 1.1 the wait in state 1 ends after ``PWR_TIMEOUT``, so a good
+       that stays high, or never rises, no longer needs ``core_rst_n``.
+     - bench runs power and timeout
    * - R15
      - moderate
      - BIST or a pipe reset emptied a pipe's tables while it stayed in service, an empty pipe 0 let
