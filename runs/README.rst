@@ -41,4 +41,6 @@ Run                                              Stage     WNS (ns) TNS (ns) Hol
 `ovl_top ECO sign-off 1 <ovl_top_eco.rst>`_      sign-off  +0.039   0.000    +0.010    0        0   5,822
 `ovl_top ECO held route <ovl_top_eco.rst>`_      ECO       +0.018   0.000    +0.014    0        0   5,822
 `ovl_top ECO trunk keep-out <ovl_top_eco.rst>`_  ECO       +0.016   0.000    +0.014    0        0   5,822
+`ovl_pipe release 1.1 <release_1.1.rst>`_        sign-off  +0.045   0.000    +0.009    0        0   3,155
+`ovl_top release 1.1 <release_1.1.rst>`_         sign-off  +0.036   0.000    +0.011    0        0   5,822
 ================================================ ========= ======== ======== ========= ======== === ===============

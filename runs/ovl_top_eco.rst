@@ -274,9 +274,8 @@ The whole top with the ECO:
 Open
 ----
 
-- The top's whole sign-off of the held-route build (its clock audit and DRC have not run to the
-  end), then the release run of both levels from a clean clone, and
-  ``runs/signoff.csv`` from that build.
+- Closed since: the release run of both levels on a clean build with the trunk keep-out passed,
+  and ``runs/signoff.csv`` comes from that build (record "Release 1.1").
 - 181 untouched nets still move, those over the new cells' pins (7 with the fill under the base's
   wires kept, at 2.1 ps of alignment, above).
 - The AHB bridge mutant survives its new bench case (README, Status).
