@@ -75,6 +75,7 @@ size, placement, routing, slack, power, corners --record
                                                                                  (no sign-off report yet)
 ``make checks``, after the top's run            make           16:51    5        all pass but ``alignment``
                                                                                  (listed)
+``make checks-selftest``                        make           16:59    2        PASS, 9 of 9 bad inputs fail
 ``make release-1.0``                            make           14:22    2        release 1.0's DEF, SHA-256
                                                                                  ``f11ddbd4...``, and GDS
 =============================================== ============== ======== ======== ==========================
