@@ -47,9 +47,6 @@ export FLOW_COMMON := flow/common
 
 FILELIST_ovl_pipe ?= rtl/ovl_pipe.f
 FILELIST_ovl_top ?= rtl/ovl_top.f
-# The top's layout is release 1.0's, built from that release's RTL; the changes since come in by
-# the functional ECO after the trim.
-FILELIST_ovl_top_base ?= rtl/ovl_top_1.0.f
 sources = $(shell grep -v -E '^[[:space:]]*($$|#|//)' $(1) 2>/dev/null)
 
 $(BUILD)/ovl_pipe/synth/ovl_pipe.v: $(FILELIST_ovl_pipe) $(call sources,$(FILELIST_ovl_pipe)) \
@@ -65,18 +62,12 @@ $(BUILD)/ovl_top/synth/ovl_top.v: $(FILELIST_ovl_top) $(call sources,$(FILELIST_
 	@echo "synthesis of $(notdir $(basename $@))"
 	@$(call synthesize,ovl_top,$(FILELIST_ovl_top),constraints/ovl_top.func.sdc,ovl_pipe,$(BUILD)/ovl_pipe/abstract/ovl_pipe.lib)
 
-$(BUILD)/ovl_top/base/ovl_top.v: $(FILELIST_ovl_top_base) $(call sources,$(FILELIST_ovl_top_base)) \
-    constraints/ovl_top.func.sdc tools/synth.tcl tools/tools.mk $(BUILD)/ovl_pipe/abstract/ovl_pipe.lib
-	@mkdir -p $(@D)
-	@echo "synthesis of ovl_top, release 1.0"
-	@$(call synthesize,ovl_top,$(FILELIST_ovl_top_base),constraints/ovl_top.func.sdc,ovl_pipe,$(BUILD)/ovl_pipe/abstract/ovl_pipe.lib)
-
 .PHONY: synth
-synth: $(BUILD)/ovl_pipe/synth/ovl_pipe.v $(BUILD)/ovl_top/synth/ovl_top.v $(BUILD)/ovl_top/base/ovl_top.v
+synth: $(BUILD)/ovl_pipe/synth/ovl_pipe.v $(BUILD)/ovl_top/synth/ovl_top.v
 
 # netlists that the layouts start from
 LAYOUT_NETLIST_ovl_pipe := $(BUILD)/ovl_pipe/synth/ovl_pipe.v
-LAYOUT_NETLIST_ovl_top := $(BUILD)/ovl_top/base/ovl_top.v
+LAYOUT_NETLIST_ovl_top := $(BUILD)/ovl_top/synth/ovl_top.v
 
 # layout stages: floorplan, global placement, placement
 
@@ -111,7 +102,7 @@ $(BUILD)/$(1)/3_gplace.odb: $(BUILD)/$(1)/2_floorplan.odb $(COMMON_TCL) flow/com
 	@$$(call stage,$(1),flow/common/global_place.tcl,$$<,$(BUILD)/$(1)/3_gplace)
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_gplace.odb $(COMMON_TCL) flow/common/open_stage.tcl \
-    flow/common/place.tcl flow/$(1)/setup.tcl
+    flow/common/place.tcl flow/common/spares.tcl flow/$(1)/setup.tcl
 	@echo "$(1): flow/common/place.tcl"
 	@$$(call stage,$(1),flow/common/place.tcl,$$<,$(BUILD)/$(1)/4_place)
 
@@ -150,7 +141,7 @@ ROUTE_THREADS ?= $(THREADS)
 export ROUTE_THREADS
 
 $(PIPE)/5_cts.odb: $(PIPE)/4_place.odb $(PIPE_TCL) flow/common/clock_tree.tcl flow/common/clock_report.tcl \
-    flow/ovl_pipe/clock.tcl
+    flow/ovl_pipe/clock.tcl flow/ovl_pipe/spine_clock.tcl flow/ovl_pipe/spine.tcl
 	@echo "ovl_pipe: flow/common/clock_tree.tcl"
 	@$(call stage,ovl_pipe,flow/common/clock_tree.tcl,$<,$(PIPE)/5_cts)
 
@@ -280,7 +271,8 @@ $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(TOP_TCL) flow/ovl_top/global_route.tcl
 	@echo "ovl_top: flow/ovl_top/global_route.tcl"
 	@$(call top_stage,flow/ovl_top/global_route.tcl,$<,$(TOP)/6_grt)
 
-$(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP_TCL) flow/ovl_top/detail_route.tcl
+$(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP_TCL) flow/ovl_top/detail_route.tcl flow/ovl_top/held_trunk.tcl \
+    flow/ovl_top/held_splice.tcl
 	@echo "ovl_top: flow/ovl_top/detail_route.tcl"
 	@$(call top_stage,flow/ovl_top/detail_route.tcl,$<,$(TOP)/7_route)
 
@@ -298,85 +290,13 @@ $(TOP)/8_trim.v: $(TOP)/8_trim.odb
 $(TOP)/7_route.spef: $(TOP)/7_route.odb
 	@test -f $@
 
-# Release 1.0's final layout is the trimmed database, kept as its own DEF, netlist and GDS.
-$(TOP)/release_1.0/ovl_top.def: $(TOP)/8_trim.odb
+# the final layout is the trimmed database, as DEF for sign-off and the GDS merge
+$(TOP)/final/ovl_top.def: $(TOP)/8_trim.odb
 	@mkdir -p $(@D)
 	cp $(TOP)/8_trim.def $@
 	cp $(TOP)/8_trim.v $(@D)/ovl_top.v
+	cp $(TOP)/8_trim.odb $(@D)/ovl_top.odb
 	cp $(TOP)/7_route.spef $(@D)/ovl_top.spef
-$(TOP)/release_1.0/ovl_top.gds: $(TOP)/release_1.0/ovl_top.def $(PIPE)/final/ovl_pipe.gds flow/common/merge_gds.py
-	@echo "ovl_top: GDS of release 1.0"
-	@DEF=$< GDS=$@ TOP=ovl_top LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(BLOCK_LEFS_ovl_top)" \
-	  CELL_GDS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(PIPE)/final/ovl_pipe.gds" \
-	  LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r flow/common/merge_gds.py > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; exit 1; }
-.PHONY: release-1.0
-release-1.0: $(TOP)/release_1.0/ovl_top.gds
-
-# Functional ECO of the power-good time-out on the release 1.0 layout: the cones that the new
-# synthesis changes, found against the base's synthesis, are patched into the trimmed database,
-# placed in free sites beside the sequencer and routed globally (9_eco), then in detail with every
-# other net's wires held (10_eco_route), and its cells repaired on extracted wires (11_eco_fix).
-$(TOP)/eco/critical.txt: $(TOP)/8_trim.odb $(TOP)/7_route.spef $(TOP_TCL) flow/ovl_top/eco_critical.tcl \
-    flow/ovl_top/eco_settings.tcl
-	@mkdir -p $(@D)
-	@echo "ovl_top: nets of the base with little setup slack"
-	@ECO_SPEF=$(TOP)/7_route.spef ECO_CRITICAL=$@ \
-	  $(call top_stage,flow/ovl_top/eco_critical.tcl,$(TOP)/8_trim.odb,$(@D)/critical)
-
-$(TOP)/eco/patch.tcl: $(TOP)/synth/ovl_top.v $(TOP)/base/ovl_top.v $(TOP)/8_trim.v $(TOP)/eco/critical.txt \
-    scripts/eco_cones.py $(BLOCK_LEFS_ovl_top)
-	@mkdir -p $(@D)
-	@echo "ovl_top: ECO patch"
-	@python3 scripts/eco_cones.py --base $(TOP)/base/ovl_top.v --new $(TOP)/synth/ovl_top.v --layout $(TOP)/8_trim.v \
-	  --avoid $(TOP)/eco/critical.txt --lef $(BLOCK_LEFS_ovl_top) --lib $(SLOW_LIBS) --tcl $@ --report $(@D)/patch.rpt \
-	  > $(@D)/patch.log 2>&1 \
-	  || { tail -20 $(@D)/patch.log; rm -f $@; exit 1; }
-
-$(TOP)/9_eco.odb: $(TOP)/8_trim.odb $(TOP)/eco/patch.tcl $(TOP_TCL) flow/ovl_top/eco_patch.tcl flow/ovl_top/eco_hold.tcl \
-    flow/ovl_top/eco_settings.tcl
-	@echo "ovl_top: flow/ovl_top/eco_patch.tcl"
-	@ECO_PATCH=$(TOP)/eco/patch.tcl $(call top_stage,flow/ovl_top/eco_patch.tcl,$<,$(TOP)/9_eco)
-
-$(TOP)/10_eco_route.odb: $(TOP)/9_eco.odb $(TOP)/eco/patch.tcl $(TOP_TCL) flow/ovl_top/eco_route.tcl \
-    flow/ovl_top/eco_hold.tcl flow/ovl_top/eco_settings.tcl
-	@echo "ovl_top: flow/ovl_top/eco_route.tcl"
-	@ECO_PATCH=$(TOP)/eco/patch.tcl $(call top_stage,flow/ovl_top/eco_route.tcl,$<,$(TOP)/10_eco_route)
-
-# the ECO's cells repaired on extracted wires, the base held, and their nets routed again
-$(TOP)/11_eco_fix.odb: $(TOP)/10_eco_route.odb $(TOP)/10_eco_route.spef $(TOP)/eco/patch.tcl $(TOP_TCL) \
-    flow/ovl_top/eco_fix.tcl flow/ovl_top/eco_hold.tcl flow/ovl_top/eco_settings.tcl
-	@echo "ovl_top: flow/ovl_top/eco_fix.tcl"
-	@ECO_SPEF=$(TOP)/10_eco_route.spef ECO_PATCH=$(TOP)/eco/patch.tcl \
-	  $(call top_stage,flow/ovl_top/eco_fix.tcl,$<,$(TOP)/11_eco_fix)
-
-$(TOP)/9_eco.def $(TOP)/10_eco_route.def $(TOP)/11_eco_fix.def: %.def: %.odb
-	@test -f $@
-$(TOP)/10_eco_route.spef $(TOP)/11_eco_fix.spef: %.spef: %.odb
-	@test -f $@
-
-# the final layout is the ECO's, as DEF for sign-off and the GDS merge
-$(TOP)/final/ovl_top.def: $(TOP)/11_eco_fix.odb
-	@mkdir -p $(@D)
-	cp $(TOP)/11_eco_fix.def $@
-	cp $(TOP)/11_eco_fix.v $(@D)/ovl_top.v
-	cp $(TOP)/11_eco_fix.odb $(@D)/ovl_top.odb
-	cp $(TOP)/11_eco_fix.spef $(@D)/ovl_top.spef
-
-# The sign-off's [frozen] table of the ECO, from its start and final layouts. The committed copy
-# is held to the built one by sign-off.
-$(TOP)/eco/frozen.toml: $(TOP)/final/ovl_top.def $(TOP)/8_trim.def scripts/eco_frozen.py
-	@echo "ovl_top: frozen table of the ECO"
-	@python3 scripts/eco_frozen.py --start $(TOP)/8_trim.def --final $< --start-path build/ovl_top/8_trim.def --out $@
-.PHONY: frozen-commit
-frozen-commit: $(TOP)/eco/frozen.toml
-	cp $< signoff/ovl_top.frozen.toml
-
-# the ECO's counts of cells and nets for the run record, from the same two layouts
-$(TOP)/eco/counts.txt: $(TOP)/final/ovl_top.def $(TOP)/8_trim.def scripts/eco_counts.py
-	@python3 scripts/eco_counts.py --start $(TOP)/8_trim.def --final $< --out $@
-.PHONY: eco-counts
-eco-counts: $(TOP)/eco/counts.txt
 
 # the partitions' own GDS goes into their instances, mirrored in the south row by the DEF
 $(TOP)/final/ovl_top.gds: $(TOP)/final/ovl_top.def $(PIPE)/final/ovl_pipe.gds flow/common/merge_gds.py
@@ -414,27 +334,21 @@ $(TOP)/6_grt.congestion.png: $(TOP)/6_grt.def flow/ovl_top/congestion_picture.tc
 	  openroad -threads $(THREADS) -no_splash -exit flow/ovl_top/congestion_picture.tcl > $(TOP)/congestion.log 2>&1 \
 	  || { tail -20 $(TOP)/congestion.log; exit 1; }
 
-# the spine window that the ECO changed, before and after, for the run records
-$(TOP)/eco/window_final.png: $(TOP)/final/ovl_top.def $(TOP)/8_trim.def scripts/eco_picture.py
-	@python3 scripts/eco_picture.py --start $(TOP)/8_trim.def --final $< --lef $(CELL_LEFS) $(BLOCK_LEFS_ovl_top) \
-	  --out-start $(@D)/window_start.png --out-final $@ > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
-
-.PHONY: cts-ovl_top ir-ovl_top grt-ovl_top route-ovl_top trim-ovl_top eco-ovl_top gds-ovl_top bumps-ovl_top bumps-commit upf-ovl_top \
+.PHONY: cts-ovl_top ir-ovl_top grt-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top bumps-commit upf-ovl_top \
   pictures-ovl_top ovl_top signoff-ovl_top all
 cts-ovl_top: $(TOP)/5_cts.odb $(TOP)/5_cts.alignment.rpt
 ir-ovl_top: $(TOP)/ir/ir.rpt
 grt-ovl_top: $(TOP)/6_grt.odb
 route-ovl_top: $(TOP)/7_route.odb
 trim-ovl_top: $(TOP)/8_trim.odb $(TOP)/8_trim.alignment.rpt
-eco-ovl_top: $(TOP)/11_eco_fix.odb
 gds-ovl_top: $(TOP)/final/ovl_top.gds
 bumps-ovl_top: $(TOP)/final/ovl_top.bumps.toml
 # the bump sources are committed, and sign-off holds them equal to the built ones
 bumps-commit: $(TOP)/final/ovl_top.bumps.toml
 	cp $< signoff/ovl_top.bumps.toml
 upf-ovl_top: $(TOP)/upf.ok
-pictures-ovl_top: $(TOP)/final/ovl_top.png $(TOP)/6_grt.congestion.png $(TOP)/eco/window_final.png
-ovl_top: cts-ovl_top ir-ovl_top route-ovl_top trim-ovl_top eco-ovl_top $(TOP)/eco/frozen.toml gds-ovl_top bumps-ovl_top upf-ovl_top pictures-ovl_top
+pictures-ovl_top: $(TOP)/final/ovl_top.png $(TOP)/6_grt.congestion.png
+ovl_top: cts-ovl_top ir-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top upf-ovl_top pictures-ovl_top
 all: gds-ovl_pipe views-ovl_pipe ovl_top
 
 # Both levels to GDS with their hand-off views, the sign-off command on each in turn, then the
@@ -449,7 +363,6 @@ signoff:
 
 # the whole sign-off of the top, after the partition's; one whole sign-off at a time on the machine
 signoff-ovl_top: $(TOP)/final/ovl_top.def $(TOP)/final/ovl_top.gds $(TOP)/final/ovl_top.bumps.toml $(TOP)/synth/ovl_top.v \
-    $(TOP)/eco/frozen.toml \
     $(TOP)/handoff/MANIFEST.tsv
 	signoff run signoff/ovl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ovl_top_full
 

@@ -70,7 +70,7 @@ HANDOFF_ENTRIES_ovl_top := \
   $(foreach corner,$(VIEW_CORNERS),$(call handoff_entry,ovl_top_$(corner).lib,$(TOP)/views/ovl_top_$(corner).lib,\
     mk/views.mk,flow/common/views.tcl,$(TOP)/final/ovl_top.odb $(TOP)/views/ovl_top.spef \
     $(TOP)/views/ovl_top.views.sdc $(PIPE_VIEWS)_$(corner).lib)) \
-  $(call handoff_entry,ovl_top.v,$(TOP)/final/ovl_top.v,Makefile,flow/ovl_top/eco_fix.tcl,$(TOP)/10_eco_route.odb) \
+  $(call handoff_entry,ovl_top.v,$(TOP)/final/ovl_top.v,Makefile,flow/ovl_top/clock_trim.tcl,$(TOP)/7_route.odb) \
   $(foreach corner,$(VIEW_CORNERS),$(call handoff_entry,ovl_top_$(corner).spef,$(HANDOFF_SPEF_ovl_top),\
     mk/views.mk,flow/common/handoff_spef.tcl,$(TOP)/final/ovl_top.odb)) \
   $(call handoff_sdc_entries,ovl_top)

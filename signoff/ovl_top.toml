@@ -1,7 +1,4 @@
-# The power-good time-out is a functional ECO on the release 1.0 layout. The [frozen] table,
-# generated from the start and final layouts, holds everything but the patched cones as release
-# 1.0 placed, clocked and pinned it.
-include = ["signoff/ovl_top.limits.toml", "signoff/ovl_top.bumps.toml", "signoff/ovl_top.frozen.toml"]
+include = ["signoff/ovl_top.limits.toml", "signoff/ovl_top.bumps.toml"]
 design = "designs/ovl_top.json"
 
 # The timing audit walks about 2,700 ports of the top in each mode and took over an hour at the
@@ -22,10 +19,6 @@ macro_mw.ovl_pipe = 46.15
 [[rebuilt]]
 committed = "signoff/ovl_top.bumps.toml"
 built = "build/ovl_top/final/ovl_top.bumps.toml"
-
-[[rebuilt]]
-committed = "signoff/ovl_top.frozen.toml"
-built = "build/ovl_top/eco/frozen.toml"
 
 # the abstract and Liberty that chip integration reads are committed from the hand-off
 [[rebuilt]]
