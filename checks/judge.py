@@ -45,13 +45,18 @@ def judge_scan(args):
         for key in chains:
             rows.append((level, key, figures[key]))
         rows.append((level, "scan_flops", figures["scan_flops"]))
+        if "scan_spare_flops" not in figures:
+            raise ValueError(f"{level}: no spare flop count in {path}")
+        rows.append((level, "scan_spare_flops", figures["scan_spare_flops"]))
         verdict = [line for line in own_lines(lines) if line.startswith("SCAN ")]
         if verdict != ["SCAN PASS"]:
             failures.append(f"{level}: " + "; ".join(line for line in own_lines(lines) if line.startswith("chain"))[:300]
                             or f"{level}: no SCAN PASS")
-    summary = ", ".join(f"{level} {'/'.join(value for lv, key, value in rows if lv == level and key != 'scan_flops')}"
-                        for level in dict.fromkeys(level for level, _, _ in rows))
-    return rows, failures, f"chain lengths {summary}"
+    levels = dict.fromkeys(level for level, _, _ in rows)
+    lengths = ", ".join(f"{level} {'/'.join(value for lv, key, value in rows if lv == level and key.startswith('scan_chain'))}"
+                        for level in levels)
+    spares = ", ".join(f"{level} {value}" for level, key, value in rows if key == "scan_spare_flops")
+    return rows, failures, f"chain lengths {lengths}; spare flops off the chains {spares}"
 
 
 def judge_bench(args):

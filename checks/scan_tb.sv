@@ -81,6 +81,7 @@ module scan_tb;
   always #(PERIOD_NS / 2) clock = ~clock;
 
   int flops;
+  int spare_flops;
   int max_cycles;
   int seed = 1;
   bit stream [CHAINS][$];
@@ -95,6 +96,8 @@ module scan_tb;
     int failures = 0;
     if (!$value$plusargs("flops=%d", flops))
       $fatal(1, "SCAN FAIL: no +flops=N given");
+    if (!$value$plusargs("spare_flops=%d", spare_flops))
+      $fatal(1, "SCAN FAIL: no +spare_flops=N given");
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     max_cycles = flops + CHECKED_BITS + 16;
@@ -147,6 +150,7 @@ module scan_tb;
     end
     $display("FIGURE scan_flops_chained %0d", total);
     $display("FIGURE scan_flops %0d", flops);
+    $display("FIGURE scan_spare_flops %0d", spare_flops);
     if (failures == 0 && total != flops) begin
       $display("chains hold %0d flops, the netlist %0d", total, flops);
       failures++;

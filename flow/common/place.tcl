@@ -1,4 +1,5 @@
 source $::env(FLOW_COMMON)/open_stage.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 
 detailed_placement
 estimate_parasitics -placement

@@ -63,6 +63,11 @@ set asynchronous_inputs {core_rst_n hresetn vdd_sw_good}
 set place_density 0.6
 set setup_margin 0
 
+# spare clusters: an even grid over the spine, and two more beside each unit that later changes
+# are most likely to touch
+set spare_grid {16 3}
+set spare_near {u_regs. 2 u_power_seq. 2 u_table_ctrl.u_engine. 2 u_table_ctrl.u_broadcast. 2}
+
 # checks
 set macro_orientations {ovl_pipe {R0 MX}}
 set chains_through_partitions 1
