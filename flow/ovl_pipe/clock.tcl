@@ -89,3 +89,6 @@ foreach inst $srams {
   [$pin getNet] setSigType CLOCK
   puts [format "sram clock: %s from %s (%.1f um away)" $name [$parent getName] [expr {double($best) / $dbu}]]
 }
+
+# registers at the spine ports brought to one latency by their leaf buffers' flavours
+source $::env(FLOW_BLOCK)/spine_clock.tcl
