@@ -1,8 +1,13 @@
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open_corners.tcl
 
-# signals and clocks stay on M7 and below, M8 and M9 are the grid's
+# the core clock trunk is routed alone and held as special metal through the signal route, since
+# the router otherwise moves it to make way. signals and clocks stay on M7 and below, M8 and M9
+# are the grid's
+source $::env(FLOW_BLOCK)/held_trunk.tcl
 detailed_route -top_routing_layer $top_layer -output_drc $::env(STAGE_OUT).drc.rpt
+source $::env(FLOW_BLOCK)/held_splice.tcl
+
 drt::check_drc -output_file $::env(STAGE_OUT).check_drc.rpt
 set violations [regexp -all -line {^\s*violation type} [read [open $::env(STAGE_OUT).check_drc.rpt]]]
 
