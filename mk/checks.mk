@@ -12,6 +12,8 @@ CHECK_PIPE_NETLIST ?= $(BUILD)/ovl_pipe/final/ovl_pipe.v
 CHECK_TOP_NETLIST ?= $(BUILD)/ovl_top/final/ovl_top.v
 CHECK_PIPE_SPEF ?= $(BUILD)/ovl_pipe/final/ovl_pipe.spef
 CHECK_TOP_SPEF ?= $(BUILD)/ovl_top/final/ovl_top.spef
+CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SPEF)
+CHECK_FLAT_MODES ?= func shift
 CHECK_PIPE_DEF ?= $(BUILD)/ovl_pipe/final/ovl_pipe.def
 CHECK_TOP_DEF ?= $(BUILD)/ovl_top/final/ovl_top.def
 # Pins are placed in the floorplan and never move, so the floorplan check reads each level where it
@@ -25,7 +27,8 @@ CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
 # $(call need,CHECK,FILES): a missing input fails the check by name
 need = for file in $(2); do test -s $$file || { echo "FAIL $(1): missing $$file"; exit 1; }; done
 
-.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-alignment checks-targets checks-handoff_sdc \
+.PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-alignment checks-alignment-grt checks-targets \
+  checks-handoff_sdc \
   checks-selftest \
   checks-bench-inputs
 
@@ -34,17 +37,22 @@ $(CHECK_CELLS): checks/cell_models.py
 	@python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ > $(@D)/models.log 2>&1 \
 	  || { echo "FAIL cell models: $$(tail -1 $(@D)/models.log)"; exit 1; }
 
-# scan shift through every chain of the partition and of the top with its partitions
+# Scan shift through every chain of the partition and of the top with its partitions. Spare flops
+# are left off the chains, since a later change may wire one into any clock domain; they are counted
+# apart.
 checks-scan: $(CHECK_CELLS)
 	@$(call need,scan,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST))
 	@mkdir -p $(CHECKS)/scan
 	@printf '%s\n' $(CHECK_CELLS) -f models/models.f $(CHECK_PIPE_NETLIST) checks/scan_tb.sv > $(CHECKS)/scan/ovl_pipe.f
 	@printf '%s\n' $(CHECK_CELLS) -f models/models.f $(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST) \
 	  +define+SCAN_TOP checks/scan_tb.sv > $(CHECKS)/scan/ovl_top.f
-	@pipe=$$(grep -c '^ *SDFH' $(CHECK_PIPE_NETLIST)); top=$$(grep -c '^ *SDFH' $(CHECK_TOP_NETLIST)); \
+	@pipe=$$(grep '^ *SDFH' $(CHECK_PIPE_NETLIST) | grep -vc ' spare'); top=$$(grep '^ *SDFH' $(CHECK_TOP_NETLIST) | grep -vc ' spare'); \
+	  pipe_spares=$$(grep '^ *SDFH' $(CHECK_PIPE_NETLIST) | grep -c ' spare'); \
+	  top_spares=$$(grep '^ *SDFH' $(CHECK_TOP_NETLIST) | grep -c ' spare'); \
 	  copies=$$(grep -c '^ *ovl_pipe ' $(CHECK_TOP_NETLIST)); \
-	  $(call netlist_sim,$(CHECKS)/scan/ovl_pipe.f,scan_tb,+flops=$$pipe,$(CHECKS)/scan/ovl_pipe.log); \
-	  $(call netlist_sim,$(CHECKS)/scan/ovl_top.f,scan_tb,+flops=$$((top + copies * pipe)),$(CHECKS)/scan/ovl_top.log)
+	  $(call netlist_sim,$(CHECKS)/scan/ovl_pipe.f,scan_tb,+flops=$$pipe +spare_flops=$$pipe_spares,$(CHECKS)/scan/ovl_pipe.log); \
+	  $(call netlist_sim,$(CHECKS)/scan/ovl_top.f,scan_tb,+flops=$$((top + copies * pipe)) \
+	    +spare_flops=$$((top_spares + copies * pipe_spares)),$(CHECKS)/scan/ovl_top.log)
 	@python3 checks/judge.py scan --name scan --log ovl_pipe=$(CHECKS)/scan/ovl_pipe.log \
 	  --log ovl_top=$(CHECKS)/scan/ovl_top.log --out $(CHECKS)/scan.tsv
 
@@ -83,22 +91,29 @@ checks-flat:
 	  constraints/ovl_top.func.sdc constraints/ovl_top.shift.sdc)
 	@mkdir -p $(CHECKS)/flat
 	@for corner in SS FF; do \
-	  for mode in func shift; do \
+	  for mode in $(CHECK_FLAT_MODES); do \
 	    libs="$$(test $$corner = SS && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)') $(MACRO_LIBS)"; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=constraints/ovl_top.$$mode.sdc \
 	    FLAT_OUT=$(CHECKS)/flat/$${corner}_$$mode PIPE_NETLIST=$(CHECK_PIPE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	    PIPE_SPEF=$(CHECK_PIPE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) \
+	    PIPE_SPEF=$(CHECK_PIPE_SPEF) TOP_SPEF=$$(test $$corner = SS && echo $(CHECK_TOP_SPEF) || echo $(CHECK_TOP_SPEF_FF)) \
 	    $(call timing_session,checks/flat_timing.tcl,$(CHECKS)/flat/$${corner}_$$mode.log); \
 	  done; \
 	done
 	@python3 checks/judge.py flat --name flat --out $(CHECKS)/flat.tsv \
-	  $(foreach session,SS_func SS_shift FF_func FF_shift,--log $(session)=$(CHECKS)/flat/$(session).log)
+	  $(foreach corner,SS FF,$(foreach mode,$(CHECK_FLAT_MODES),--log $(corner)_$(mode)=$(CHECKS)/flat/$(corner)_$(mode).log))
 
 # the registers on both sides of the partitions' spine ports, pair by pair, from the flat sessions
 # of mission mode, which the flat check has run
 checks-alignment:
 	@python3 checks/judge.py alignment --name alignment --out $(CHECKS)/alignment.tsv \
 	  $(foreach session,SS_func FF_func,--log $(session)=$(CHECKS)/flat/$(session).log)
+
+# The alignment foreseen before detailed routing: flat timing of mission mode with the top's
+# global-route estimate, before the trim, beside the routed partition. Its slack is no figure.
+checks-alignment-grt:
+	@-$(CHECKS_MAKE) checks-flat CHECKS=$(BUILD)/checks_grt CHECK_TOP_NETLIST=$(BUILD)/ovl_top/6_grt.v \
+	  CHECK_TOP_SPEF=$(BUILD)/ovl_top/6_grt_slow.spef CHECK_TOP_SPEF_FF=$(BUILD)/ovl_top/6_grt_fast.spef CHECK_FLAT_MODES=func
+	@$(CHECKS_MAKE) checks-alignment CHECKS=$(BUILD)/checks_grt
 
 # Pin sides and layers, utilization, channels, threshold flavours, keep-out and the IR drop of each
 # rail on the final layouts; macro orientation, the keep-out's blockages and the chains' clocks by

@@ -68,6 +68,9 @@ foreach layer [lsort [dict keys $by_layer]] {
 close $out
 puts [read [open $::env(STAGE_OUT).keep_out.rpt]]
 
+# the estimate as parasitics, one file a corner, for flat timing before detailed routing
+estimate_parasitics -global_routing -spef_file $::env(STAGE_OUT).spef
+
 set stage_placed 1
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/corner_report.tcl
