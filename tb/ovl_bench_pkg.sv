@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// the SRAM models' access counts, declared ahead of their first use whatever the file order
+`include "models/ovl_sram_counts.svh"
+
 package ovl_bench_pkg;
 
   import ovl_pkg::*;
@@ -3627,28 +3630,30 @@ package ovl_bench_pkg;
     // SRAM models. The ports show no read that nothing compares, so only this count shows one.
     task march_access_count();
       bit [31:0] value;
-      longint unsigned reads;
-      longint unsigned writes;
+      // kept apart from the package's names, since Verilator 5.032 folds ovl_sram_counts_pkg::reads - reads to 0
+      longint unsigned read_count;
+      longint unsigned write_count;
       int rows = 256 * (MACROS - 2) + 128 * 2;
       int polls = 0;
-      reads = ovl_sram_counts_pkg::reads;
-      writes = ovl_sram_counts_pkg::writes;
+      read_count = ovl_sram_counts_pkg::reads;
+      write_count = ovl_sram_counts_pkg::writes;
       reg_write(A_MBIST_START, 32'h01);
       do begin
         wait_cycles(100);
         reg_read(A_MBIST_STATUS, value);
         polls++;
       end while (!value[0] && polls < 100);
-      reads = ovl_sram_counts_pkg::reads - reads;
-      writes = ovl_sram_counts_pkg::writes - writes;
+      read_count = ovl_sram_counts_pkg::reads - read_count;
+      write_count = ovl_sram_counts_pkg::writes - write_count;
       if (!value[0] || value[8])
         fail($sformatf("bist of pipe 0 after reset: MBIST_STATUS %h", value));
       // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0) reads and writes every row five times
-      if (reads != 5 * rows || writes != 5 * rows)
-        fail($sformatf("March C- pass of pipe 0 made %0d reads and %0d writes, expected %0d of each", reads, writes,
-                       5 * rows));
+      if (read_count != 5 * rows || write_count != 5 * rows)
+        fail($sformatf("March C- pass of pipe 0 made %0d reads and %0d writes, expected %0d of each", read_count,
+                       write_count, 5 * rows));
       else
-        note($sformatf("March C- pass of pipe 0: %0d reads and %0d writes over %0d rows", reads, writes, rows));
+        note($sformatf("March C- pass of pipe 0: %0d reads and %0d writes over %0d rows", read_count, write_count,
+                       rows));
       reg_expect(A_MBIST_FAIL, 32'h0, FAIL_MASK);
       reg_write(A_IRQ_STATUS, 32'h4);
       wait_pipes_ready(8'h01);

@@ -406,8 +406,9 @@ package ovl_ref_pkg;
     current_index = -1;
     ended = 0;
     for (int m = 1; m <= MAX_MOVES && !ended; m++) begin
-      int cand_way [$];
-      int cand_index [$];
+      // emptied on every move, since Verilator 5.032 keeps a loop's local queues from one pass to the next
+      int cand_way [$] = {};
+      int cand_index [$] = {};
       int chosen;
       for (int w = 0; w < MAC_WAYS; w++) begin
         int index = key_index(w, current);
