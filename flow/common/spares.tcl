@@ -38,7 +38,7 @@ proc spare_place_free {x y} {
   return 1
 }
 
-# an even grid over the standard-cell area
+# an even grid over the standard-cell area, odd columns raised and even ones lowered by the stagger
 set places {}
 lassign $spare_grid columns rows
 set inset [expr {round(6.0 * $dbu)}]
@@ -47,7 +47,8 @@ set height [expr {[$core dy] - 2 * $inset}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {[$core xMin] + $inset + round(($column + 0.5) * $width / $columns)}]
-    set y [expr {[$core yMin] + $inset + round(($row + 0.5) * $height / $rows)}]
+    set y [expr {[$core yMin] + $inset + round(($row + 0.5) * $height / $rows)
+      + ($column % 2 ? 1 : -1) * round($spare_stagger * $dbu)}]
     if {[spare_place_free $x $y]} {
       lappend places [list $x $y grid]
     }
@@ -114,7 +115,7 @@ foreach place $places {
       set tie [odb::dbInst_create $block $tie_master spare${cluster}_tie[expr {$group / $spare_group_size}]]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      set tie_net [odb::dbNet_create $block spare${cluster}_tie[expr {$group / $spare_group_size}]]
+      set tie_net [odb::dbNet_create $block spare${cluster}_low[expr {$group / $spare_group_size}]]
       [$tie findITerm L] connect $tie_net
       lappend cells $tie
       lappend held $tie $tie_net

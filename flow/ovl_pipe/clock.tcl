@@ -90,5 +90,6 @@ foreach inst $srams {
   puts [format "sram clock: %s from %s (%.1f um away)" $name [$parent getName] [expr {double($best) / $dbu}]]
 }
 
-# registers at the spine ports brought to one latency by their leaf buffers' flavours
+# registers at the spine ports brought to one latency by their clock buffers
+estimate_parasitics -placement
 source $::env(FLOW_BLOCK)/spine_clock.tcl

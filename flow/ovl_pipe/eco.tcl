@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# the spine registers' clock buffers take their flavours again on the routed wires
+source $::env(FLOW_BLOCK)/spine_clock.tcl
+
 # what is left to mend on the routed layout, limits counted on the nets under case analysis too
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]

@@ -32,6 +32,7 @@ set place_density 0.6
 set setup_margin 0
 
 # spare clusters: an even grid over the standard-cell area
+set spare_stagger 0
 set spare_grid {5 4}
 set spare_near {}
 
@@ -45,9 +46,6 @@ set clock_max_skew 20
 set clock_max_slew 40
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_port core_clk
-
-# sizes that the spine registers' clock buffers may take above the leaves
-set spine_clock_sizes {4 6f 8 12f}
 
 # repair behind the tree: SS for setup, FF for hold
 set clock_setup_uncertainty 25

@@ -65,6 +65,7 @@ set setup_margin 0
 
 # spare clusters: an even grid over the spine, and two more beside each unit that later changes
 # are most likely to touch
+set spare_stagger 14
 set spare_grid {16 3}
 set spare_near {u_regs. 2 u_power_seq. 2 u_table_ctrl.u_engine. 2 u_table_ctrl.u_broadcast. 2}
 
