@@ -153,7 +153,8 @@ $(PIPE)/7_route.odb: $(PIPE)/6_grt.odb $(PIPE_TCL) flow/common/detail_route.tcl 
 	@echo "ovl_pipe: flow/common/detail_route.tcl"
 	@$(call stage,ovl_pipe,flow/common/detail_route.tcl,$<,$(PIPE)/7_route)
 
-$(PIPE)/8_eco.odb: $(PIPE)/7_route.odb $(PIPE_TCL) flow/common/eco.tcl flow/common/routed_report.tcl flow/ovl_pipe/eco.tcl
+$(PIPE)/8_eco.odb: $(PIPE)/7_route.odb $(PIPE_TCL) flow/common/eco.tcl flow/common/routed_report.tcl flow/ovl_pipe/eco.tcl \
+    flow/ovl_pipe/spine_clock.tcl flow/ovl_pipe/spine.tcl
 	@echo "ovl_pipe: flow/common/eco.tcl"
 	@ECO_SPEF=$(PIPE)/7_route.spef $(call stage,ovl_pipe,flow/common/eco.tcl,$<,$(PIPE)/8_eco)
 
@@ -237,7 +238,7 @@ top_stage = FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_ovl_top)" $(call stage,ovl_top,$(
 $(TOP)/2_floorplan.odb: flow/ovl_top/power.tcl flow/ovl_top/isolation.tcl
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP_TCL) flow/common/clock_tree.tcl flow/common/clock_report.tcl \
-    flow/ovl_top/clock.tcl
+    flow/ovl_top/clock.tcl flow/ovl_top/alignment.tcl
 	@echo "ovl_top: flow/common/clock_tree.tcl"
 	@$(call top_stage,flow/common/clock_tree.tcl,$<,$(TOP)/5_cts)
 
@@ -325,6 +326,12 @@ $(TOP)/upf.ok: $(TOP)/final/ovl_top.def upf/ovl_top.upf flow/ovl_top/upf_check.t
 	@touch $@
 
 # pictures for the run records
+$(PIPE)/spares.png: $(PIPE)/final/ovl_pipe.def scripts/spare_picture.py
+	@python3 scripts/spare_picture.py --def $< --lef $(MACRO_LEFS) --title ovl_pipe --out $@ > $(PIPE)/spares.log 2>&1 \
+	  || { tail -5 $(PIPE)/spares.log; exit 1; }
+$(TOP)/spares.png: $(TOP)/final/ovl_top.def scripts/spare_picture.py
+	@python3 scripts/spare_picture.py --def $< --lef $(BLOCK_LEFS_ovl_top) --title ovl_top --out $@ > $(TOP)/spares.log 2>&1 \
+	  || { tail -5 $(TOP)/spares.log; exit 1; }
 $(TOP)/5_cts.png $(TOP)/final/ovl_top.png: %.png: %.def flow/ovl_top/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 BLOCK_LEFS="$(BLOCK_LEFS_ovl_top)" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/ovl_top/picture.tcl > $(basename $@).picture.log 2>&1 \
@@ -347,7 +354,7 @@ bumps-ovl_top: $(TOP)/final/ovl_top.bumps.toml
 bumps-commit: $(TOP)/final/ovl_top.bumps.toml
 	cp $< signoff/ovl_top.bumps.toml
 upf-ovl_top: $(TOP)/upf.ok
-pictures-ovl_top: $(TOP)/final/ovl_top.png $(TOP)/6_grt.congestion.png
+pictures-ovl_top: $(TOP)/final/ovl_top.png $(TOP)/6_grt.congestion.png $(TOP)/spares.png $(PIPE)/spares.png
 ovl_top: cts-ovl_top ir-ovl_top route-ovl_top trim-ovl_top gds-ovl_top bumps-ovl_top upf-ovl_top pictures-ovl_top
 all: gds-ovl_pipe views-ovl_pipe ovl_top
 
