@@ -71,7 +71,9 @@ proc register_clock_pins {cells} {
 # clock insertion and skew at each level, the partitions' counted from their own clock pins
 if {$mode eq "func"} {
   set top_times {}
+  set clocked [dict create]
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
     if {[get_property [$pin instance] is_macro] || [string match u_pipe* [get_full_name $pin]]} continue
     lappend top_times [rising_arrival $pin]
   }
@@ -82,8 +84,9 @@ if {$mode eq "func"} {
   foreach pipe $pipes {
     set pin_time [rising_arrival [get_pins $pipe/core_clk]]
     set times {}
+    # spare flops have their clocks tied, so only clocked registers count
     foreach pin [get_pins $pipe/*/CLK] {
-      if {![get_property $pin is_register_clock]} continue
+      if {![get_property $pin is_register_clock] || ![dict exists $clocked [get_full_name $pin]]} continue
       lappend times [expr {[rising_arrival $pin] - $pin_time}]
     }
     lappend pipe_insertion [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

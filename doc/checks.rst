@@ -69,7 +69,9 @@ chain 4 on the ``hclk`` flops). Because every flop starts unknown, a chain's out
 in exactly the cycle in which the first bit has passed all its flops, and that cycle gives the
 chain's length. The next 512 bits must then equal the stream, complemented when the length is odd,
 since SDFH has only QN. The lengths must add up to the number of scan flops in the netlist (at the
-top, its own and those of all eight partitions).
+top, its own and those of all eight partitions). Spare flops (instances named ``spare*``) are not
+counted and lie on no chain, since a later metal change may wire one into either clock domain or
+leave it idle. The check reports their number beside the chain lengths.
 
 Pipes 4 to 7 lie on the chains, so a power-control register that closed a clamp while shifting
 would stop the stream, and the check fails. The check thereby covers the gating of the clamps by
@@ -138,6 +140,12 @@ judged apart, since the alignment is a target of the clock structure that stays 
 when missed, while negative slack is a timing failure. Insertion delay and skew are recorded without
 a bound of their own, since the alignment is what the budget asks of them.
 
+Before detailed routing, ``make checks-alignment-grt`` runs the two ``func`` sessions with the
+top's netlist and parasitics from its global route (``6_grt``, one estimate for each corner) beside
+the routed partition, and judges the alignment from them. Its slack is not a figure, since the trim
+has not yet run. The estimate reads the clock wires slower than extraction does, so its alignment
+is a comparison between layouts rather than a forecast of the routed figure.
+
 The top's mission-mode exception on the scan hops between partitions names the partitions'
 ``scan_out`` and ``scan_in`` pins as points the path passes through, so it holds in the flat
 netlist too. It rests on ``scan_en`` holding every scan flop on its D input, so in ``func`` the
@@ -198,6 +206,9 @@ Bad inputs
      - The partition netlist with its first scan input tied low
      - ``FAIL scan``: chain 1 of the partition reads 24 flops long, and chain 1 of the top 1,829,
        each with the stream wrong
+   * - Scan shift, spare count
+     - The partition netlist with its first scan flop (``bist_start``) renamed as a spare
+     - ``FAIL scan``: the chains hold one flop more than the netlist's count without spares
    * - Unknowns after reset
      - The top netlist with the AHB ready register loading an unknown value
      - ``FAIL function``: ``ahb_hreadyout`` unknown

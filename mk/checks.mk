@@ -179,6 +179,8 @@ checks-selftest:
 	@sed -f tests/cases/function_unknown_ready.sed $(CHECK_TOP_NETLIST) > $(SELFTEST)/ovl_top_unknown_ready.v
 	@sed -f tests/cases/flat_scan_enable.sed $(CHECK_TOP_NETLIST) > $(SELFTEST)/ovl_top_scan_enable.v
 	$(call expect_fail,scan,checks-scan CHECK_PIPE_NETLIST=$(SELFTEST)/ovl_pipe_open_chain.v,FAIL scan: ovl_pipe)
+	@sed -f tests/cases/scan_spare_name.sed $(CHECK_PIPE_NETLIST) > $(SELFTEST)/ovl_pipe_spare_name.v
+	$(call expect_fail,scan_spare,checks-scan CHECK_PIPE_NETLIST=$(SELFTEST)/ovl_pipe_spare_name.v,FAIL scan: ovl_pipe)
 	$(call expect_fail,function,checks-function CHECK_TOP_NETLIST=$(SELFTEST)/ovl_top_unknown_ready.v,ahb_hreadyout)
 	$(call expect_fail,offstate,checks-offstate CHECK_RAIL=+rail_off_early,unknown control outputs)
 	$(call expect_fail,flat,checks-flat CHECK_TOP_SPEF=$(SELFTEST)/absent.spef,FAIL flat: missing)

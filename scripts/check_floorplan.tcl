@@ -249,14 +249,23 @@ if {[info exists chains_through_partitions]} {
     puts "chain $index: $length flops on [dict keys $clocks]"
   }
   set flops 0
+  set spares 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[string match spare* [$inst getName]]} {
+        incr spares
+        if {[dict exists $chained [$inst getName]]} {
+          fail "the spare flop [$inst getName] is on a chain"
+        }
+        continue
+      }
       incr flops
       if {![dict exists $chained [$inst getName]]} {
         fail "[$inst getName] is on no chain"
       }
     }
   }
+  puts "spare flops off the chains: $spares"
   if {[llength $lengths] == [llength $scan_chain_clocks]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     if {$spread > max(1, [tcl::mathfunc::max {*}$lengths] / 50)} {

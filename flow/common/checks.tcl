@@ -13,12 +13,31 @@ foreach line [split $sdc_log "\n"] {
     lappend failures "constraints: $line"
   }
 }
+# Spare flops have their clocks tied low and stand unclocked by design; the count of unclocked
+# pins passes only when every one of them is a spare's.
 tee -variable setup_log -quiet { check_setup -verbose }
+set spare_pins 0
+set unclocked 0
+set setup_lines {}
 foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend failures "check_setup: $line"
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s+spare\d+_\S+/CLK$} $line]} {
+    incr spare_pins
+    continue
   }
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+    set unclocked $count
+    continue
+  }
+  lappend setup_lines $line
 }
+if {$unclocked != $spare_pins} {
+  lappend setup_lines "[expr {$unclocked - $spare_pins}] unclocked register pins besides the spare flops'"
+}
+foreach line $setup_lines {
+  lappend failures "check_setup: $line"
+}
+puts "spare flops, unclocked: $spare_pins"
 
 # macros: placed, inside the core, in an allowed orientation, on the grid and apart
 set core [$block getCoreArea]
