@@ -1,18 +1,18 @@
 name,figure,value
 ovl_pipe,bench_latency_cycles,12
 ovl_pipe,bench_lookups_per_us,530.22
-ovl_pipe,cell_area_um2,3154.62
+ovl_pipe,cell_area_um2,3204.63
 ovl_pipe,core_area_um2,25531.6
 ovl_pipe,die_area_um2,26226.5
 ovl_pipe,excepted_endpoints,0
 ovl_pipe,exceptions,4
-ovl_pipe,hold_slack_ns,0.009322
+ovl_pipe,hold_slack_ns,0.008626
 ovl_pipe,period_ns,0.943
-ovl_pipe,power_mw,46.1513
-ovl_pipe,setup_slack_ns,0.044672
+ovl_pipe,power_mw,46.0499
+ovl_pipe,setup_slack_ns,0.030795
 ovl_pipe,synth_cells,15217
 ovl_pipe,timed_endpoints,18646
-ovl_pipe,wire_length_um,306403
+ovl_pipe,wire_length_um,310901
 ovl_top,bench_latency_cycles,12
 ovl_top,bench_lookups_per_us,530.22
 ovl_top,cell_area_um2,5821.6

@@ -10,10 +10,10 @@ synth = "build/ovl_top/synth/ovl_top.v"
 def = "build/ovl_top/final/ovl_top.def"
 gds = "build/ovl_top/final/ovl_top.gds"
 
-# Each partition counts with the power of its own sign-off run at the workload (46.15 mW), since
+# Each partition counts with the power of its own sign-off run at the workload (46.05 mW), since
 # its timing views carry none.
 [power]
-macro_mw.ovl_pipe = 46.15
+macro_mw.ovl_pipe = 46.05
 
 # the bump sources are generated from the final layout's bump pins and committed
 [[rebuilt]]
