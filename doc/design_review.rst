@@ -4,8 +4,9 @@ Novarupta-OVL design review
 The review was made on the plan and the requirements alone by readers outside the design, who worked
 concrete cases through the plan and reported only faults they could show, and later work that
 changes the architecture gets the same review. Rows R1 to R19 come from the review of the first plan,
-rows S1 to S5 from the review of the revised plan, and rows T1 to T5 from the review of the designed
-clock structure of the top and the placement of the clamps. Sections named in the fix column are those of
+rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the designed
+clock structure of the top and the placement of the clamps, rows R20 to R23 from the review of the
+plan for release 2.0, and rows U1 and U2 from the review of release 1.1 as a new user builds it. Sections named in the fix column are those of
 the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs are those of
 the specification (Verification), and run records are named by their titles. A row is closed when
 its run passes.
@@ -261,3 +262,53 @@ off-state and flat timing checks pass, and the spine alignment check fails at 21
        asks. The power intent check follows every switched bit to each cell that it reaches and
        requires exactly that, and the cells stand in the band by the pin.
      - power intent check of the final netlist
+   * - R20
+     - serious
+     - A clean ``make signoff`` of a new layout fails ``rebuilt`` and ``record`` while the committed
+       views and ``runs/signoff.csv`` are release 1.1's, and fails on the ECO's ``[frozen]`` table,
+       which a base build never writes.
+     - The ECO's include, ``[[rebuilt]]`` entry and make dependency are gone from the base. The
+       release layout's views are committed and ``runs/signoff.csv`` renewed by ``--record`` runs
+       before the clean ``make signoff`` with the release bars (Late changes).
+     - record "Release 2.0"
+   * - R21
+     - serious
+     - Restoring the spine budgets re-synthesizes and re-lays out both levels, so an alignment met on
+       the build with the widened budgets would lift the row on a database that is never released.
+     - The budgets are restored only when the attempt meets 15 ps, and the row goes only when the
+       rebuilt and released database meets it pair by pair with flat timing passing. The fourth
+       attempt missed, so the budgets stay widened and nothing was rebuilt for them.
+     - record "Spine alignment: the fourth attempt"
+   * - R22
+     - serious
+     - The flow's alignment report compares the top's registers with each partition's mean: 5.3 ps
+       after the tree and 12.2 ps after routing in release 1.0, where flat timing read 21.7 ps pair
+       by pair.
+     - The attempt is judged pair by pair in flat timing at SS and FF. The global-route form of that
+       check (``make checks-alignment-grt``) read 58.5 ps on release 1.1's layout, which routes to
+       21.7 ps, so the routed and trimmed layout decides, as its route takes under a minute.
+     - record "Spine alignment: the fourth attempt"
+   * - R23
+     - serious
+     - A branch of the partition's tree for the ungated spine-port registers spread them further,
+       keep-outs alone leave the trunk free to move, and the trim already tries every flavour of
+       the trunk's buffers.
+     - The partition's clock buffers above all 380 spine-port registers take their flavours after
+       the tree and again on the routed wires, and the top's trunk is routed first and held as
+       special metal through the signal route, then spliced back (Clocking).
+     - record "Spine alignment: the fourth attempt"; 16.4 ps at SS and 16.9 ps at FF, missed
+   * - U1
+     - moderate
+     - With Verilator 5.032 first on ``PATH``, sign-off's bench, coverage, mutants, gate simulation
+       and power runs fail: the bench package uses the SRAM models' count package before its
+       declaration (PKGNODECL), and once that compiles, 5.032 folds a difference of two like-named
+       counts to 0 and keeps a loop's local queues between passes.
+     - The count package is included ahead of the bench package, the locals are renamed, and the
+       reference model's queues are emptied on each pass. The README names the simulator versions.
+     - bench runs at both levels under 5.032 (13 of 13 and 15 of 15 items) and 5.046
+   * - U2
+     - minor
+     - The README said that no compare point of the top rested on random cycles in release 1.1,
+       which holds for ``equiv`` but not for ``rtl``, which notes 48 of 26,064 points.
+     - The README states each check's notes at both levels and names the check that each comes from.
+     - README (Status) and record "Release 2.0"

@@ -227,18 +227,18 @@ the clock pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
      - Run
    * - ``core_clk``
      - SS
-     - 669.6 ps
-     - 21.1 ps
-     - 378.2 to 388.8 ps
-     - 275.1 ps
-     - ovl_top release after the trim, ``checks-flat``
+     - 638.7 ps
+     - 14.9 ps
+     - 369.6 to 378.3 ps
+     - 252.3 ps
+     - release 2.0 build after the trim, ``checks-flat``
    * - ``core_clk``
      - FF
-     - 388.7 ps
-     - 11.6 ps
-     - 217.8 to 225.7 ps
-     - 159.1 ps
-     - ovl_top release after the trim, ``checks-flat``
+     - 376.2 ps
+     - 17.9 ps
+     - 217.4 to 220.3 ps
+     - 146.6 ps
+     - release 2.0 build after the trim, ``checks-flat``
    * - ``core_clk``
      - TT
      - 515.8 ps (sign-off's mean of all registers, partitions included)
@@ -483,7 +483,8 @@ Test access
 -----------
 
 Every flop of both levels is a scan flop, swapped in and stitched by location during layout, and
-every clock gate is open while ``scan_en`` or ``test_mode`` is 1. Shift is timed in ``shift`` at
+every clock gate is open while ``scan_en`` or ``test_mode`` is 1. The spare flops (Spare cells) are
+the exception: they lie on no chain. Shift is timed in ``shift`` at
 100 MHz, and capture at speed is timed as ``func``.
 
 .. list-table:: Modes
@@ -545,6 +546,64 @@ service, and on pipe 0 only while every pipe is out of service.
    * - 0x028
      - ``IRQ_STATUS``
      - bit 2 set when a BIST run finishes
+
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in metal alone. They stand in clusters that the flow
+places after global placement (``flow/common/spares.tcl``), each cluster with the same kit, every
+input tied low through a tie cell of its group and every output open. The spare gates and their
+tie cells are ``dont_touch``, so timing repair leaves them. The spare flops and clock gates are
+not, because the tree builder stops on a ``dont_touch`` register, and their clock pins are tied low,
+so no clock tree and no scan chain reaches them. A change that uses a spare flop must wire its
+clock from the nearest leaf of the right domain and may put it on no chain, or the scan check's
+counts change. Each partition's spares are inside it, on its own supply (VDD_SW for pipes 4 to 7).
+All cells are RVT.
+
+.. list-table:: Kit of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input gates
+   * - ``AND2x2``, ``OR2x2``, ``XOR2x2``
+     - 1 each
+     - two-input gates
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - complex gates
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with an inverter on the select (the kit has no mux cell)
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - inverters of two drives
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - buffers of two drives
+   * - ``SDFHx1``
+     - 2
+     - scan flop, used as a plain flop with SE tied low
+   * - ``ICGx1``
+     - 1
+     - clock gate
+   * - ``TIELOx1``
+     - 4
+     - ties, one for each five cells
+
+The partition holds 14 clusters (336 cells, 1.5% of its 21,899 cells before fill) on an even grid
+of five columns and four rows over its standard-cell area, where the SRAMs leave room: at x 21.9,
+81.0 and 140.0 um in rows at y 25.6, 62.5 and 99.5 um, and at x 21.9, 51.4, 81.0, 110.5 and 140.0 um
+at y 136.4 um. The top holds 23 clusters (552 cells, 1.3% of its 41,428) in the spine: 15 on a grid of 16 columns,
+alternately at y 187.2 and 215.2 um from x 28.0 to 655.7 um, 42 um apart, with the column in the
+keep-out left out, and two more beside each of the register block (268.6 and 276.6 um, y 216.2),
+the power sequencer (304.2 and 312.2 um, y 202.0), the insert engine (266.5 and 274.5 um, y 191.2)
+and the broadcast stage (313.9 and 321.9 um, y 199.0). The places are each cluster's centre
+before legalisation; the cells stand within a few micrometres of it, and the flow's report
+``build/<level>/4_place.spares.rpt`` lists them.
 
 Software bring-up
 -----------------

@@ -233,7 +233,12 @@ reached at the same time at SS and at FF. The slew at the pin counts, since it m
 inside the partition.
 
 The partition's registers at its spine ports are those that its spine inputs reach and those that
-reach its spine outputs, 380 in all. Their mean clock latency at each corner is written beside the
+reach its spine outputs, 380 in all. The tree builder balances the gated branches (217 of them sit
+behind clock gates) coarsely against the free ones, so after the tree every clock buffer between
+these registers and the clock pin takes the threshold flavour that makes their spread smallest at
+SS and FF together. The choice is made on the placement's estimate and again on the routed wires
+before the last repair, since flavours share footprints. It brings the spread from 25 to 31 ps
+down to 14.1 ps at SS and 15.3 ps at FF. Their mean clock latency at each corner is written beside the
 partition's timing view of that corner, from the same session, and the top reads it there. Every
 column's register tree is then padded between its root and the tree, with BUFx6f buffers, until the
 top's registers in it at spine ports are on average as late as the partition registers at the other
@@ -248,6 +253,11 @@ level, so the top's clock delay to a partition is inside the budget only if this
 of each level alone cannot see it, so flat timing across the hierarchy at SS and FF checks it pair by
 pair, and the flow reports it after the tree and after routing against each partition's mean latency
 at its spine ports.
+
+The trunk is routed alone before any signal net, then held as special metal, with obstructions on
+the next track beside each run of 5 um or more, while every other net is routed, and its own wires
+are put back as ordinary routing afterwards. Routed with the signals, its west half came out 13.6 ps
+behind the east at SS, because the router moved it aside; held, 9.1 ps.
 
 ``hclk`` clocks only the AHB slave, and its tree is local to the west end of the spine. Signals
 between ``hclk`` and ``core_clk`` are limited to the request and acknowledge of the handshake, each
@@ -1153,49 +1163,23 @@ broadcast input register 546), 1,534 repair buffers, 665 port buffers and 504 cl
 Late changes
 ------------
 
-A change of the top's RTL after a release goes into that release's layout as a functional ECO, not
-as a new layout, so that what was signed off stays where it was. The first is the power-good
-time-out of the power sequencer (Power domains and sequencing), on release 1.0.
+A change of the RTL after a release goes into that release's routed layout as an ECO, so that what
+was signed off stays where it was. The release's commit keeps its RTL and scripts as they were, so
+that ``make`` rebuilds its database. The change is a patch in ``eco/`` that make applies to a copy
+of the RTL and tests. The ECO is a script on the release's database, and has its own sign-off
+configuration, which includes the release's limits and adds a ``[frozen]`` table of what may move
+and its own targets. The base flow of both levels has no ECO stage, so the configuration of a
+release names no ECO file.
 
-The top's layout is built first from the release's own RTL: the files that the change touches are
-kept as they were released in ``rtl/release_1.0/``, with their file list ``rtl/ovl_top_1.0.f``, and
-the flow up to the trim gives a database equal byte for byte to the release's. ``make release-1.0``
-writes that release's DEF and GDS from it. The new RTL is then synthesized as usual, and four
-stages follow the trim:
+Both levels carry spare cells for changes in metal alone (Novarupta-OVL integration notes, Spare
+cells). A metal-only ECO connects spare gates and flops through new wires, leaves every cell where
+it stands, and routes only the nets that it changes, with every other wire held. Spare flops lie on
+no scan chain, and one that the ECO takes into use stays off the chains, so the scan check's counts
+of the release still hold.
 
-- the patch (``scripts/eco_cones.py``) compares the new netlist with the release's. Endpoints
-  (register inputs, clock gate enables, partition inputs and output ports) whose fan-in cones
-  differ in structure, in their values over 65,536 random patterns or in the inputs that they
-  read are the change; their cones are copied from the new netlist, down to registers, ports and
-  nets of the release's layout that carry an equal function. Nets on setup paths of the release
-  with under 60 ps of slack are not read, so that no new load slows them;
-- ``9_eco`` copies the cones into the trimmed database and sweeps the old ones. Each net of the
-  release that feeds new cells does so through one buffer beside its driver. The new cells go into
-  fill near their nets, every cell of the release locked; the new registers are scan flops on a
-  clock leaf of their own beside the sequencer and join the nearest chain in front of one of its
-  flops. The changed nets are routed globally again;
-- ``10_eco_route`` routes them in detail, every other net held as fixed metal for the route but
-  those with M1 or M2 shapes over a new cell, which would shut its pins in;
-- in both routes, obstructions along the clock trunk's M6 wires, out to 1 um, keep the ECO's wires
-  off the trunk, which the held nets' fixed metal no longer guards by its double spacing. They
-  start at the trunk's next track for the global route and 0.1 um out for the detailed route,
-  stop short of wires already there, and are removed before each database is written;
-- ``11_eco_fix`` sizes and buffers the ECO's own cells against the extracted wires of the routed
-  ECO, to 35 ps of setup and 5 ps of hold, with every cell of the release held.
-
-Sign-off compares the final layout with the release's under ``[frozen]``: ports, pins, outline,
-placement and clock tree are unchanged but for the swept cells, the added registers and the new
-leaf, which ``scripts/eco_frozen.py`` lists from the two layouts. Equivalence compares the final
-netlist with the new RTL's synthesis. The partition is not changed.
-
-For the power-good time-out the patch copies 449 cells of new logic and adds 47 registers and 450
-buffers on nets of the release, and sweeps 215 cells; 1,404 nets are routed again, and no cell of
-the release moves or changes size or flavour. The route also moves the wires of 181 nets whose
-connections did not change, those over the new cells (475 before the other nets were held). The
-trunk's halves come out 1.45 ps (west) and 1.18 ps (east) later than in the release, by coupling
-to the new wires that cross it, and the spine alignment stays at the release's 21.7 ps; without the
-keep-out, new wires along the trunk made it 22.5 ps (run record "ovl_top: power-good time-out as
-an ECO").
+Release 1.1 was the first change made this way, as a functional ECO with new cells on release 1.0,
+before the ECO took the form above (its own record and commit, 3aab93a). The next change is planned
+as a metal-only ECO on release 2.0.
 
 Verification
 ------------
