@@ -208,7 +208,8 @@ Bad inputs
        each with the stream wrong
    * - Scan shift, spare count
      - The partition netlist with its first scan flop (``bist_start``) renamed as a spare
-     - ``FAIL scan``: the chains hold one flop more than the netlist's count without spares
+     - ``FAIL scan``: the chains hold 3,896 flops, the netlist 3,895 (and 38,576 against 38,568 at
+       the top)
    * - Unknowns after reset
      - The top netlist with the AHB ready register loading an unknown value
      - ``FAIL function``: ``ahb_hreadyout`` unknown
