@@ -104,7 +104,7 @@ paths can differ.
 sign-off constraints and once with the hand-off files, and fails when the worst setup or hold slack
 at a port differs by more than 0.1 ps or is timed by only one of them. On the release 1.0 layout the
 two agree within 0.002 ps at every port, 671 timed of 715 in the partition and 2,358 of 2,711 at the
-top, and a run at TT agrees within 0.001 ps; on release 1.1's layout they agree
+top, and a run at TT agrees within 0.001 ps; on the layouts of releases 1.1 and 2.0 they agree
 within 0.002 ps as well. ``make checks`` runs this check, and its self-test moves one budget by 1 ns
 and sees it fail. The numbers hold for the layout that they were
 generated from, so ``make views`` writes them again after every new layout.
@@ -636,11 +636,12 @@ regulator takes longer than about a millisecond to raise its good signal, write 
 Open items
 ----------
 
-Release 1.1 is the build of both levels from a clean clone that passed the sign-off command's
-release run at both levels (record "Release 1.1"); it is release 1.0 (record "Release 1.0") with the
-power-good time-out brought into the top by a functional ECO. One target of the design checks is
-missed and listed with its figure in ``signoff/pending``; the requirements let it stand after three
-attempts, so the design is released but not signed off in full.
+Release 2.0 is the build of both levels from a clean clone that passed the sign-off command's
+release run at both levels (record "Release 2.0"): both levels laid out again from the current RTL,
+the power-good time-out in the netlist from synthesis on, with spare cells (Spare cells). One
+target of the design checks is missed and listed with its figure in ``signoff/pending``; the
+requirements let it stand after three attempts, and a fourth also missed it, so the design is
+released but not signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -648,22 +649,18 @@ attempts, so the design is released but not signed off in full.
    * - Item
      - State
    * - Registers on both sides of the spine ports within 15 ps
-     - 21.7 ps at SS and 14.7 ps at FF pair by pair in release 1.1 (21.7 ps and 14.8 ps in release
-       1.0), 12.2 ps and 8.9 ps between the means after routing in release 1.0. The partition's
-       spine budgets give up 20 ps of setup and 10 ps of hold for it (Novarupta-OVL
-       specification, Budgets), and flat timing across both levels meets setup (+11.6 ps at SS)
-       and hold (+5.7 ps at FF) with it.
+     - 16.4 ps at SS and 16.9 ps at FF pair by pair in release 2.0 (21.7 ps and 14.7 ps in release
+       1.1), after the fourth attempt (record "Spine alignment: the fourth attempt"). The
+       partition's spine budgets still give up 20 ps of setup and 10 ps of hold for it
+       (Novarupta-OVL specification, Budgets), and flat timing across both levels meets setup
+       (+31.9 ps at SS) and hold (+9.9 ps at FF) with it.
    * - SDC for tools other than the sign-off command
      - Produced for each mode and corner, and held equal to the sign-off constraints port by port
        (Views, Hand-off constraints). Its output budgets carry sign-off's common-path credit.
-   * - Power-good time-out (release 1.1)
-     - In the RTL and, by a functional ECO, in the top's layout, which passed the release run
-       (record "Release 1.1"). The views in ``views/`` are release 1.1's: the partition's are
-       release 1.0's, the top's Liberty is renewed. The ECO moves the wires of 181 nets of release
-       1.0 that it does not otherwise touch, those over its new cells' pins.
+   * - Later changes
+     - Planned as metal-only ECOs on release 2.0 with the spare cells, in the form that the
+       Novarupta-OVL specification (Late changes) gives. None has been made.
 
-The top's drop is 1.58% at most (VDD_SW) against its 2.0%, its DRC deck finds no marker outside the
-stock rules, and the scan shift and off-state simulations pass, in release 1.0 (run records
-"ovl_top: sign-off" and "ovl_top: off-state simulation of the release netlist") and in release 1.1
-(record "Release 1.1", where the off-state runs include time-outs and a withdrawal). The committed
-views are those of the release 1.1 build, and sign-off holds them equal to the rebuilt ones.
+The top's drop, DRC, scan shift and off-state simulations of release 2.0 are in its record; the
+off-state runs include time-outs and a withdrawal. The committed views are those of the release 2.0
+build, and sign-off holds them equal to the rebuilt ones.

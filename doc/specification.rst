@@ -886,9 +886,10 @@ the release build at commit 9ca053b; the release 1.0 build (commit f09fb93) give
 its trim changes threshold flavours only. Its RTL is that of the freeze at c17f634 with two later changes
 at the top. The power sequencer's status is taken from its spine clamp registers, and the fixes of
 the AHB crossing add a 32-bit write data register and a 2-bit counter to the AHB slave. The
-power-good time-out, added after release 1.0 by the ECO (Late changes), brings the top to 28,323
-cells synthesized, 47 more registers among them, and 41,010 in the final layout; the tables below
-are those of release 1.0. The placed
+power-good time-out, added after release 1.0, brings the top to 28,323 cells synthesized (47 more
+registers among them) against the partition abstract of release 1.0, and to 28,536 against that of
+release 2.0. Release 2.0 (commit 0bcf665) ends with 21,899 cells in the partition and 41,428 at the
+top, of which 336 and 552 are spare cells; the tables below are those of release 1.0. The placed
 netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
 34,456 at the top. The tables are printed by ``scripts/unit_cells.py`` with::
 
