@@ -55,14 +55,14 @@ final views                               249.0 to 263.1 143.0 to 158.2 14.1 and
 
 Top, trunk on release 1.1's global route, routed before the trim (``clock_alignment.tcl``):
 
-=========================== ============== ============== ======================
-Trunk                       west minus east west minus east worst against means
-                            at SS (ps)     at FF (ps)     at SS (ps)
-=========================== ============== ============== ======================
-routed with the signals     13.6           8.0            15.4
-held, no obstructions       27.1           15.2           26.0
-held, with obstructions     9.1            5.6            15.5
-=========================== ============== ============== ======================
+=========================== ================ ================ ======================
+Trunk                       West minus east  West minus east  Worst against means
+                            at SS (ps)       at FF (ps)       at SS (ps)
+=========================== ================ ================ ======================
+routed with the signals     13.6             8.0              15.4
+held, no obstructions       27.1             15.2             26.0
+held, with obstructions     9.1              5.6              15.5
+=========================== ================ ================ ======================
 
 Flat timing across both levels, pair by pair (``make checks-flat checks-alignment``):
 
