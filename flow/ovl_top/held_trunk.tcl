@@ -45,8 +45,7 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# trunk alone, with every other net marked special, which the router leaves as it is (DRT-9828
-# would name each one)
+# trunk alone, with every other net marked special, which the router leaves as it is
 set held_out {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $trunk_nets [$net getName]]} {
@@ -54,9 +53,7 @@ foreach net [$block getNets] {
     lappend held_out $net
   }
 }
-suppress_message DRT 9828
 detailed_route -top_routing_layer $top_layer -output_drc $::env(STAGE_OUT).trunk_drc.rpt
-unsuppress_message DRT 9828
 set trunk_violations [regexp -all -line {^\s*violation type} [read [open $::env(STAGE_OUT).trunk_drc.rpt]]]
 if {$trunk_violations} {
   error "the trunk's own route left $trunk_violations violations"
