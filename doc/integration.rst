@@ -241,18 +241,18 @@ the clock pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
      - release 2.0 build after the trim, ``checks-flat``
    * - ``core_clk``
      - TT
-     - 515.8 ps (sign-off's mean of all registers, partitions included)
-     - 25.6 ps (sign-off, worst corner)
+     - 486.1 ps (sign-off's mean clock arrival)
+     - 7.3 ps at the port registers (sign-off, worst corner)
      -
      -
-     - ovl_top sign-off, release run
+     - ovl_top release 2.0
    * - ``hclk``
      - SS, TT, FF
-     - 179.0 ps, 133.2 ps, 107.6 ps
+     - 173.9 ps, 130.4 ps, 105.7 ps
      - included above
      -
      -
-     - ovl_top sign-off, release run
+     - ovl_top release 2.0
 
 Clocks and resets
 -----------------

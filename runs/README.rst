@@ -43,4 +43,8 @@ Run                                              Stage     WNS (ns) TNS (ns) Hol
 `ovl_top ECO trunk keep-out <ovl_top_eco.rst>`_  ECO       +0.016   0.000    +0.014    0        0   5,822
 `ovl_pipe release 1.1 <release_1.1.rst>`_        sign-off  +0.045   0.000    +0.009    0        0   3,155
 `ovl_top release 1.1 <release_1.1.rst>`_         sign-off  +0.036   0.000    +0.011    0        0   5,822
+`ovl_pipe release 2.0 <release_2.0.rst>`_        sign-off  +0.031   0.000    +0.009    0        0   3,205
+`ovl_top release 2.0 route <release_2.0.rst>`_   routed    +0.014   0.000    +0.011    0        0   5,909
+`ovl_top release 2.0 trim <release_2.0.rst>`_    trim      +0.061   0.000    +0.013    0        0   5,909
+`ovl_top release 2.0 <release_2.0.rst>`_         sign-off  +0.059   0.000    +0.013    0        0   5,909
 ================================================ ========= ======== ======== ========= ======== === ===============
