@@ -3,18 +3,19 @@ Novarupta-OVL design review
 
 The review was made on the plan and the requirements alone by readers outside the design, who worked
 concrete cases through the plan and reported only faults they could show, and later work that
-changes the architecture gets the same review. Rows R1 to R19 come from the review of the first plan,
-rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the designed
-clock structure of the top and the placement of the clamps, rows R20 to R23 from the review of the
-plan for release 2.0, and rows U1 and U2 from the review of release 1.1 as a new user builds it. Sections named in the fix column are those of
-the Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs are those of
-the specification (Verification), and run records are named by their titles. A row is closed when
-its run passes.
+changes the architecture gets the same review. Rows R1 to R19 come from the review of the first
+plan, rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the
+designed clock structure of the top and the placement of the clamps, rows R20 to R23 from the review
+of the plan for release 2.0, and rows U1 and U2 from the review of release 1.1 as a new user builds
+it. Sections named in the fix column are those of the Novarupta-OVL specification unless the
+Novarupta-OVL interface is named. Bench runs are those of the specification (Verification), and run
+records are named by their titles. A row is closed when its run passes.
 
 The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
-partition's and the top's whole sign-off pass on the release 1.0 build. The scan shift, unknown,
-off-state and flat timing checks pass, and the spine alignment check fails at 21.7 ps pair by pair
-(Novarupta-OVL design checks), so the rows that rest on it are still open.
+partition's and the top's whole sign-off pass on the release 2.0 build. The scan shift, unknown,
+off-state and flat timing checks pass, and the spine alignment check fails at 16.4 ps (SS) and
+16.9 ps (FF) pair by pair (Novarupta-OVL design checks), so the rows that rest on it are still
+open.
 
 .. list-table::
    :header-rows: 1

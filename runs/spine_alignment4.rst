@@ -29,7 +29,7 @@ This attempt works on the two causes themselves:
   shape for shape (``flow/ovl_top/held_trunk.tcl``, ``held_splice.tcl``).
 
 Two other forms were tried and dropped. Delay buffers placed after the tree ahead of the early
-registers' clock pins (as the plan suggested) add no less than 13 ps at SS, so a register short by
+registers' clock pins add no less than 13 ps at SS, so a register short by
 5 to 12 ps overshoots; on release 1.1's tree they took the spread from 19.4 to 20.5 ps at SS (21.5
 to 13.5 ps at FF). Buffer sizes as well as flavours reached 14.4 ps on the placement but 30.3 ps
 once routed, since a smaller buffer then drives longer wires than estimated. Holding the trunk as
