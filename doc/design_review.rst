@@ -6,10 +6,11 @@ concrete cases through the plan and reported only faults they could show, and la
 changes the architecture gets the same review. Rows R1 to R19 come from the review of the first
 plan, rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the
 designed clock structure of the top and the placement of the clamps, rows R20 to R23 from the review
-of the plan for release 2.0, and rows U1 and U2 from the review of release 1.1 as a new user builds
-it. Sections named in the fix column are those of the Novarupta-OVL specification unless the
-Novarupta-OVL interface is named. Bench runs are those of the specification (Verification), and run
-records are named by their titles. A row is closed when its run passes.
+of the plan for release 2.0, rows U1 and U2 from the review of release 1.1 as a new user builds it,
+and rows V1 to V3 from the work on release 2.0. Sections named in the fix column are those of the
+Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs are those of the
+specification (Verification), and run records are named by their titles. A row is closed when its
+run passes.
 
 The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
 partition's and the top's whole sign-off pass on the release 2.0 build. The scan shift, unknown,
@@ -313,3 +314,27 @@ open.
        which holds for ``equiv`` but not for ``rtl``, which notes 48 of 26,064 points.
      - The README states each check's notes at both levels and names the check that each comes from.
      - README (Status) and record "Release 2.0"
+   * - V1
+     - serious
+     - The first sign-off with spare cells failed its netlist checks (rtl, equiv, structure,
+       crossings, power, gate simulation): each tie net had its cell's name, which the netlist
+       readers refuse.
+     - Tie nets are named apart from their cells (``spare<N>_low<M>``), and the partition's whole
+       sign-off ran before the release run.
+     - ovl_pipe and ovl_top release runs of release 2.0
+   * - V2
+     - moderate
+     - Flat timing's partition skew and the flow and floorplan checks stopped or failed on spare
+       flops, whose clocks are tied and which lie on no chain.
+     - Flat timing counts only clocked registers, the flow check allows exactly the spares' clock
+       pins to be unclocked, the floorplan check fails a spare on a chain, and the scan check
+       counts spares apart, with a bad input that renames a chained flop as a spare.
+     - ``checks-flat``, ``checks-scan`` and its bad input, CI's flow and floorplan steps
+   * - V3
+     - moderate
+     - The alignment on the top's global-route estimate read 58.5 ps on release 1.1's layout, which
+       routes to 21.7 ps, and 81.2 ps on release 2.0's, which routes to 16.4 ps, so it cannot gate
+       detailed routing.
+     - The attempt was judged on the routed and trimmed layout; the estimate's check stays as a
+       comparison between layouts and is listed as a weakness.
+     - record "Spine alignment: the fourth attempt"
