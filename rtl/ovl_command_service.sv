@@ -68,7 +68,7 @@ module ovl_command_service
     case (cmd_op)
       COMMAND_READ: refused = !mask[cmd_pipe];
       COMMAND_WRITE: refused = !mask[0];
-      COMMAND_CONFIG: refused = 1'b0;
+      COMMAND_CONFIG: refused = !mask[0];
       default: refused = 1'b1;
     endcase
   end
@@ -142,7 +142,7 @@ module ovl_command_service
   assign cmd_rdata = row_pop ? row_data : '0;
   assign finish = cmd_done;
 
-  // configuration copy
+  // configuration copy, changed when the message is sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int vtep = 0; vtep < LOCAL_VTEPS; vtep++) begin
@@ -151,7 +151,7 @@ module ovl_command_service
       vtep_valid <= '0;
       vxlan_port <= VXLAN_PORT_RESET;
       geneve_port <= GENEVE_PORT_RESET;
-    end else if (start && cmd_op == COMMAND_CONFIG) begin
+    end else if (state == SEND && !refused && message_taken && cmd_op == COMMAND_CONFIG) begin
       if (cmd_index < 8'(LOCAL_VTEPS)) begin
         local_vtep[cmd_index[3:0]] <= cmd_data[IP_W-1:0];
       end else if (cmd_index == 8'(CFG_VXLAN_PORT)) begin

@@ -131,6 +131,7 @@ module ovl_regs
   logic [3:0]                   counter_index;
   logic                         write_strobe;
   logic                         config_write;
+  logic                         config_sent;
   logic [4:0]                   config_index;
   logic                         table_command;
   logic [1:0]                   command_kind;
@@ -329,25 +330,28 @@ module ovl_regs
   assign service_req = service[PIPES-1:0];
   assign learn_enable = service[8];
 
-  // configuration copy
+  // configuration copy, changed only by a configuration write that its command sent
+  assign config_sent = cmd_done && !cmd_error && cmd_op == 2'd2
+                     && ((state == REG_COMMAND && cmd_ready) || state == REG_WAIT);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_vtep <= '0;
       vtep_valid <= '0;
       vxlan_port <= VXLAN_PORT_RESET;
       geneve_port <= GENEVE_PORT_RESET;
-    end else if (write_strobe && config_write) begin
-      if (access_addr[9:4] == A_LOCAL_VTEP[9:4]) begin
-        local_vtep[access_addr[3:0]] <= access_wdata;
+    end else if (config_sent) begin
+      if (cmd_index < 8'(LOCAL_VTEPS)) begin
+        local_vtep[cmd_index[3:0]] <= cmd_data[31:0];
       end
-      if (access_addr == A_VTEP_VALID) begin
-        vtep_valid <= access_wdata[15:0];
+      if (cmd_index == 8'(CFG_VTEP_VALID)) begin
+        vtep_valid <= cmd_data[15:0];
       end
-      if (access_addr == A_VXLAN_PORT) begin
-        vxlan_port <= access_wdata[15:0];
+      if (cmd_index == 8'(CFG_VXLAN_PORT)) begin
+        vxlan_port <= cmd_data[15:0];
       end
-      if (access_addr == A_GENEVE_PORT) begin
-        geneve_port <= access_wdata[15:0];
+      if (cmd_index == 8'(CFG_GENEVE_PORT)) begin
+        geneve_port <= cmd_data[15:0];
       end
     end
   end

@@ -83,10 +83,12 @@ module ovl_service_mask
   assign leaving = sw_leave ? SWITCHED : '0;
   assign eligible = usable & ~leaving;
 
-  // pipe 0 joins directly, and so does every other pipe while nothing has been written since
-  // later pipes wait for a restore sweep
+  // pipe 0 joins directly. Every other pipe joins directly only while every table is still empty
+  // and the configuration is still at reset (no table write since pipe 0 joined, no configuration
+  // write since reset), also in the cycle that pipe 0 joins; otherwise it waits for a restore sweep.
   assign master_joins = eligible[0] && !mask[0];
-  assign direct = (master_joins || (mask[0] && master_empty && config_untouched)) ? (eligible & ~mask) : '0;
+  assign direct = (master_joins ? PIPES'(1) : '0)
+                | (((master_joins || (mask[0] && master_empty)) && config_untouched) ? (eligible & ~mask) : '0);
   assign direct_join = direct != '0;
   assign join_wait = (mask[0] && !(master_empty && config_untouched)) ? (eligible & ~mask & ~PIPES'(1)) : '0;
 

@@ -385,7 +385,7 @@ module ovl_table_ctrl
 
   assign snapshot = engine_taken && insert_owner && insert_message_final;
   assign table_written = engine_taken && engine_message[BC_W-1:BC_OP_LO] == OP_WRITE && sent != '0;
-  assign config_written = command_start && cmd_op == 2'd2;
+  assign config_written = engine_taken && command_owner && engine_message[BC_W-1:BC_OP_LO] == OP_CONFIG;
   assign read_sent = engine_taken && engine_message[BC_W-1:BC_OP_LO] == OP_READ && sent != '0;
 
   always_comb begin
