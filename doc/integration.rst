@@ -617,7 +617,8 @@ Registers are listed in the Novarupta-OVL interface (Register map). After ``core
    tables empty and those of pipes 1 to 3 as they were. Then read ``MBIST_STATUS`` and
    ``MBIST_FAILN``.
 3. Write the local VTEP addresses (``LOCAL_VTEPN``) and their valid bits (``LOCAL_VTEP_VALID``), and
-   the UDP ports if they differ from 4789 (``VXLAN_PORT``) and 6081 (``GENEVE_PORT``).
+   the UDP ports if they differ from 4789 (``VXLAN_PORT``) and 6081 (``GENEVE_PORT``). These writes,
+   like table writes, get ERROR while pipe 0 is out of the mask, so they follow the end of its BIST.
 4. Load the VNI, MAC, endpoint, group and member tables row by row through ``TBL_ADDR``,
    ``TBL_WDATA0`` to ``TBL_WDATA3`` and a write of 2 to ``TBL_CMD``. A row's index follows from the
    H3 constants of the Novarupta-OVL interface (Descriptors and results). MAC rows can instead be
