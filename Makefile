@@ -91,7 +91,8 @@ stage = DESIGN=$(1) FLOW_BLOCK=flow/$(1) SDC=constraints/$(1).func.sdc \
   $(call layout,$(2),$(4).log)
 
 define layout_rules
-$(BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(COMMON_TCL) flow/common/floorplan.tcl \
+$(BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) \
+    $(FAST_BLOCK_LIBS_$(1)) $(COMMON_TCL) flow/common/floorplan.tcl \
     flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc
 	@echo "$(1): flow/common/floorplan.tcl"
 	@$$(call stage,$(1),flow/common/floorplan.tcl,,$(BUILD)/$(1)/2_floorplan)
