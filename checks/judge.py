@@ -7,16 +7,20 @@ from pathlib import Path
 ALIGNMENT_LIMIT_PS = 15.0
 
 
-def read_log(path):
+# A session counts only when its log ends in exit 0, because the files beside the log of a session
+# that stopped may be an earlier run's.
+def read_log(path, session):
     log = Path(path)
     if not log.is_file():
         raise ValueError(f"no log {path}")
     lines = log.read_text(errors="replace").splitlines()
-    for line in lines:
-        if line.startswith("exit "):
-            code = int(line.split()[1])
-            if code == 124:
-                raise ValueError(f"timed out ({path})")
+    ending = lines[-1] if lines else ""
+    if not ending.startswith("exit "):
+        raise ValueError(f"{session}: no exit line at the end of {path}")
+    if ending == "exit 124":
+        raise ValueError(f"{session}: timed out, session ended in '{ending}' ({path})")
+    if ending != "exit 0":
+        raise ValueError(f"{session}: session ended in '{ending}' ({path})")
     return lines
 
 
@@ -37,7 +41,7 @@ def judge_scan(args):
     rows, failures = [], []
     for entry in args.log:
         level, path = entry.split("=", 1)
-        lines = read_log(path)
+        lines = read_log(path, level)
         figures = figures_of(lines)
         chains = sorted(key for key in figures if re.match(r"scan_chain_\d+_length", key))
         if not chains or "scan_flops" not in figures:
@@ -61,7 +65,8 @@ def judge_scan(args):
 
 def judge_bench(args):
     rows, failures = [], []
-    lines = read_log(args.log[0].split("=", 1)[-1])
+    label, _, path = args.log[0].rpartition("=")
+    lines = read_log(path, label or "testbench")
     own = own_lines(lines)
     figures = figures_of(lines)
     for key in ("monitor_samples", "monitor_unknowns", "monitor_rail_off_spans", "monitor_clamp_reset_errors",
@@ -89,7 +94,7 @@ def judge_flat(args):
     for entry in args.log:
         session, path = entry.split("=", 1)
         figures_file = Path(path).with_suffix(".figures")
-        read_log(path)
+        read_log(path, session)
         if not figures_file.is_file():
             raise ValueError(f"{session}: no figures ({figures_file})")
         figures = dict(line.split() for line in figures_file.read_text().splitlines() if line.strip())
@@ -117,7 +122,7 @@ def judge_alignment(args):
     for entry in args.log:
         session, path = entry.split("=", 1)
         figures_file = Path(path).with_suffix(".figures")
-        read_log(path)
+        read_log(path, session)
         if not figures_file.is_file():
             raise ValueError(f"{session}: no figures ({figures_file})")
         figures = dict(line.split() for line in figures_file.read_text().splitlines() if line.strip())
@@ -141,6 +146,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--min-results", type=int, default=0)
     args = parser.parse_args()
+    Path(args.out).unlink(missing_ok=True)
     try:
         rows, failures, summary = {"scan": judge_scan, "bench": judge_bench, "flat": judge_flat, "alignment": judge_alignment}[args.kind](args)
     except (ValueError, OSError) as error:

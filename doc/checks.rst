@@ -12,7 +12,8 @@ flow.
 ``make checks`` runs them all, each to its end, and fails if any failed. Each check prints one line
 that starts with ``PASS`` or ``FAIL`` and writes its figures as a table in ``build/checks``. A
 missing input, tool or report section, a line that cannot be read, a crash or a time-out fails the
-check. ``make checks-selftest`` runs each check once on a deliberately bad input and passes only
+check. A session counts only when its log ends in ``exit 0``, and each check removes its sessions'
+logs, figures and tables before it starts, so that nothing of an earlier run is read. ``make checks-selftest`` runs each check once on a deliberately bad input and passes only
 if the check fails there for the expected reason.
 
 .. list-table::
@@ -228,6 +229,18 @@ Bad inputs
      - A small top layout with 14 um channels, a pin on the wrong edge, a cell, a signal wire and a
        strap in the keep-out
      - ``FAIL targets``: each of those rows fails
+   * - Spine alignment
+     - Mission-mode flat logs that end in ``exit 1``, beside figures that pass
+     - ``FAIL alignment``: ``SS_func`` session ended in ``exit 1``
+   * - Flat timing
+     - A top netlist of seven partitions, with figures that pass left from an earlier run
+     - ``FAIL flat``: ``SS_func`` session ended in ``exit 1``, and the old figures are gone
+   * - Targets
+     - No placed or final layout of either level, with clean floorplan logs left from an earlier run
+     - ``FAIL targets``: the partition's floorplan check did not run
+   * - Targets
+     - A text file in place of the partition's placed database, with a clean floorplan log left
+     - ``FAIL targets``: the partition's floorplan check failed, its session ended in ``exit 1``
 
 What is not checked
 -------------------

@@ -29,7 +29,7 @@ need = for file in $(2); do test -s $$file || { echo "FAIL $(1): missing $$file"
 
 .PHONY: checks checks-scan checks-function checks-offstate checks-flat checks-alignment checks-alignment-grt checks-targets \
   checks-handoff_sdc \
-  checks-selftest \
+  checks-selftest checks-selftest-stale \
   checks-bench-inputs
 
 $(CHECK_CELLS): checks/cell_models.py
@@ -85,8 +85,11 @@ checks-offstate: checks-bench-inputs
 	  --out $(CHECKS)/offstate_timeout.tsv || failed=1; \
 	test $$failed = 0
 
-# flat timing of the top with its eight partitions, one session for each corner and mode
+# Flat timing of the top with its eight partitions, one session for each corner and mode. The logs,
+# figures and reports of an earlier run go first, so that neither this check nor the alignment check
+# can read them after a session that stopped or never started.
 checks-flat:
+	@rm -f $(CHECKS)/flat.tsv $(foreach corner,SS FF,$(foreach mode,$(CHECK_FLAT_MODES),$(CHECKS)/flat/$(corner)_$(mode).*))
 	@$(call need,flat,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PIPE_SPEF) $(CHECK_TOP_SPEF) \
 	  constraints/ovl_top.func.sdc constraints/ovl_top.shift.sdc)
 	@mkdir -p $(CHECKS)/flat
@@ -120,6 +123,7 @@ checks-alignment-grt:
 # the floorplan check.
 checks-targets:
 	@mkdir -p $(CHECKS)/targets
+	@rm -f $(CHECKS)/targets.tsv $(CHECKS)/targets/*.tsv $(CHECKS)/targets/*.log
 	@failed=0; \
 	python3 checks/targets.py --design ovl_pipe --setup flow/ovl_pipe/setup.tcl --def $(CHECK_PIPE_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --reports '$(CHECK_REPORTS)' --out $(CHECKS)/targets/ovl_pipe.tsv || failed=1; \
@@ -127,21 +131,25 @@ checks-targets:
 	  --reports '$(CHECK_REPORTS)' --out $(CHECKS)/targets/ovl_top.tsv || failed=1; \
 	for level in ovl_pipe ovl_top; do \
 	  stage=$$(test $$level = ovl_top && echo $(CHECK_TOP_PLACED) || echo $(CHECK_PIPE_PLACED)); \
-	  if test -s $$stage; then \
-	    FLOW_BLOCK=flow/$$level STAGE_IN=$$stage BLOCK_LEFS="$$(test $$level = ovl_top && echo '$(BLOCK_LEFS_ovl_top)')" \
-	    BLOCK_LIBS="$$(test $$level = ovl_top && echo '$(BLOCK_LIBS_ovl_top)')" \
-	    $(call timing_session,scripts/check_floorplan.tcl,$(CHECKS)/targets/floorplan_$$level.log); \
+	  log=$(CHECKS)/targets/floorplan_$$level.log; \
+	  if ! test -s $$stage; then \
+	    printf '%s\tfloorplan_check\tnot run\tclean\tFAIL\n' $$level >> $(CHECKS)/targets/$$level.tsv; \
+	    echo "$$level: floorplan check did not run, no placed database $$stage"; failed=1; \
+	    continue; \
 	  fi; \
-	  if grep -q '^floorplan check: clean' $(CHECKS)/targets/floorplan_$$level.log 2>/dev/null; then \
+	  FLOW_BLOCK=flow/$$level STAGE_IN=$$stage BLOCK_LEFS="$$(test $$level = ovl_top && echo '$(BLOCK_LEFS_ovl_top)')" \
+	  BLOCK_LIBS="$$(test $$level = ovl_top && echo '$(BLOCK_LIBS_ovl_top)')" \
+	  $(call timing_session,scripts/check_floorplan.tcl,$$log); \
+	  if test "$$(tail -1 $$log)" = "exit 0" && grep -q '^floorplan check: clean' $$log; then \
 	    printf '%s\tfloorplan_check\tclean\tclean\tpass\n' $$level >> $(CHECKS)/targets/$$level.tsv; \
 	    echo "$$level: floorplan check clean"; \
 	  else \
 	    printf '%s\tfloorplan_check\tfailed\tclean\tFAIL\n' $$level >> $(CHECKS)/targets/$$level.tsv; \
-	    echo "$$level: floorplan check failed or did not run on $$stage"; failed=1; \
+	    echo "$$level: floorplan check failed, session ended in '$$(tail -1 $$log)', see $$log"; failed=1; \
 	  fi; \
 	done; \
-	cat $(CHECKS)/targets/ovl_pipe.tsv > $(CHECKS)/targets.tsv 2>/dev/null; \
-	tail -n +2 $(CHECKS)/targets/ovl_top.tsv >> $(CHECKS)/targets.tsv 2>/dev/null; \
+	printf 'design\ttarget\tvalue\tlimit\tresult\n' > $(CHECKS)/targets.tsv; \
+	cat $(CHECKS)/targets/ovl_pipe.tsv $(CHECKS)/targets/ovl_top.tsv 2>/dev/null | grep -v '^design' >> $(CHECKS)/targets.tsv; \
 	if test $$failed = 0; then echo "PASS targets"; else echo "FAIL targets: see $(CHECKS)/targets.tsv"; exit 1; fi
 
 # the hand-off constraints of both levels against sign-off's, port by port
@@ -172,7 +180,31 @@ define expect_fail
 	fi
 endef
 
-checks-selftest:
+# Cases on crafted inputs, which need no layout: a session that stopped, or never started, fails its
+# check beside the logs and figures of an earlier run that passed.
+checks-selftest-stale:
+	@mkdir -p $(SELFTEST)/alignment_stale/flat $(SELFTEST)/flat_stale/flat $(SELFTEST)/targets_stale/targets \
+	  $(SELFTEST)/targets_stopped/targets
+	@for session in SS_func FF_func; do \
+	  cp tests/cases/flat_stopped.log $(SELFTEST)/alignment_stale/flat/$$session.log; \
+	  cp tests/cases/flat_stale.figures $(SELFTEST)/alignment_stale/flat/$$session.figures; \
+	  cp tests/cases/flat_stale.figures $(SELFTEST)/flat_stale/flat/$$session.figures; \
+	done
+	$(call expect_fail,alignment_stale,checks-alignment,SS_func: session ended in .exit 1.)
+	$(call expect_fail,flat_stale,checks-flat CHECK_FLAT_MODES=func CHECK_TOP_NETLIST=tests/cases/flat_seven_pipes.v \
+	  CHECK_PIPE_NETLIST=tests/cases/flat_seven_pipes.v CHECK_TOP_SPEF=tests/cases/flat_seven_pipes.spef \
+	  CHECK_PIPE_SPEF=tests/cases/flat_seven_pipes.spef,SS_func: session ended in .exit 1.)
+	@test ! -e $(SELFTEST)/flat_stale/flat/SS_func.figures || { echo "FAIL selftest flat_stale: the earlier figures stayed"; exit 1; }
+	@for level in ovl_pipe ovl_top; do \
+	  cp tests/cases/floorplan_clean.log $(SELFTEST)/targets_stale/targets/floorplan_$$level.log; \
+	  cp tests/cases/floorplan_clean.log $(SELFTEST)/targets_stopped/targets/floorplan_$$level.log; \
+	done
+	$(call expect_fail,targets_stale,checks-targets CHECK_PIPE_DEF=$(SELFTEST)/absent.def CHECK_TOP_DEF=$(SELFTEST)/absent.def \
+	  CHECK_PIPE_PLACED=$(SELFTEST)/absent.odb CHECK_TOP_PLACED=$(SELFTEST)/absent.odb,ovl_pipe: floorplan check did not run)
+	$(call expect_fail,targets_stopped,checks-targets CHECK_PIPE_DEF=$(SELFTEST)/absent.def CHECK_TOP_DEF=$(SELFTEST)/absent.def \
+	  CHECK_PIPE_PLACED=tests/cases/floorplan_clean.log CHECK_TOP_PLACED=$(SELFTEST)/absent.odb,ovl_pipe: floorplan check failed.*exit 1)
+
+checks-selftest: checks-selftest-stale
 	@$(call need,selftest,$(CHECK_PIPE_NETLIST) $(CHECK_TOP_NETLIST))
 	@mkdir -p $(SELFTEST)
 	@sed -f tests/cases/scan_open_chain.sed $(CHECK_PIPE_NETLIST) > $(SELFTEST)/ovl_pipe_open_chain.v

@@ -34,6 +34,7 @@ ci-steps:
 	$(call ci_step,ovl_pipe_flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,ovl_pipe_equivalence,$(MAKE) --no-print-directory ci-equiv)
 	$(call ci_step,floorplan_targets,$(MAKE) --no-print-directory ci-check-floorplan)
+	$(call ci_step,stale_results,$(MAKE) --no-print-directory checks-selftest-stale)
 	$(call ci_step,early_inputs,$(MAKE) --no-print-directory ci-early-inputs)
 	$(call ci_step,ovl_pipe_early,signoff run signoff/ovl_pipe.toml -j $(CI_JOBS) --early $(BUILD)/ovl_pipe/4_place.def --out $(CI_OUT)/early_ovl_pipe)
 	$(call ci_step,ovl_top_early,signoff run signoff/ovl_top.toml -j $(CI_JOBS) --early $(BUILD)/ovl_top/synth/ovl_top.v --out $(CI_OUT)/early_ovl_top)
