@@ -88,6 +88,7 @@
       "+test=timeout",
       "+test=service",
       "+test=mbist",
+      "+test=rejoin",
       "+test=crossing"
     ]
   },

@@ -1241,9 +1241,16 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
        five reads and five writes of each of its 2,816 rows (10 macros of 256 rows and two of 128),
        as counted at the SRAM models. Then BIST on pipes out of service, table contents after it,
        and refused starts.
+   * - rejoin
+     - Configuration writes during pipe 0's own BIST (alone and with pipes 1 to 3) and before pipe 0
+       is ready after ``core_rst_n`` get ERROR and leave the registers. Pipes 1 to 3 whose BIST ends
+       before pipe 0's return through the restore sweep after a configuration write, and pipes 4 to 7
+       powered up during the BIST of pipes 0 to 3 return the same way. Every pipe then answers with
+       the configuration that the registers show.
 
 Sign-off takes every run but ``timeout_reset`` and repeats them on the netlists and for each
-mutant, so all of them together should take under about 40 seconds in Verilator. The wait of
+mutant, so all of them together should take under about 40 seconds in Verilator. The partition's
+sign-off also leaves out ``timeout`` and ``rejoin``, which exercise the top's own logic. The wait of
 ``timeout_reset`` alone takes over two minutes there, so only ``make sim`` runs it, in both
 simulators. The short limits of ``timeout`` take the sequencer through the same branches.
 

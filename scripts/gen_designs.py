@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 BENCH_RUNS = ["workload", "learning", "flood", "ecmp", "ahb", "resets", "power", "service", "mbist", "crossing"]
 # runs of the top's own logic, after the run named, which the partition's sign-off leaves out
-TOP_RUNS = {"power": ["timeout"]}
+TOP_RUNS = {"power": ["timeout"], "mbist": ["rejoin"]}
 MACROS = ["fakeram7_256x34", "fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32", "fakeram_256x64"]
 
 

@@ -44,6 +44,12 @@ package ovl_bench_pkg;
   // a local vtep slot that the standard configuration leaves unused
   localparam int SPARE_SLOT = 3;
   localparam longint SERVICE_MARGIN = 64;
+  // the configuration that the rejoin cases write, and a vni that no table holds
+  localparam bit [31:0] CASE_VTEP = 32'h0a0b_0c0d;
+  localparam int CASE_SLOT = 2;
+  localparam bit [31:0] CASE_VALID = 32'h0000_0004;
+  localparam bit [31:0] CASE_PORT = 32'd1234;
+  localparam bit [23:0] CASE_VNI = 24'h00abcd;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_ERRORS = 25;
 
@@ -155,6 +161,12 @@ package ovl_bench_pkg;
     int unsigned checked_results;
     int unsigned tolerant_results;
     record_t recorded [$];
+
+    // descriptors whose miss code a directed case names, and every recorded result as it came
+    int directed_pipe [$];
+    bit [255:0] directed_desc [$];
+    bit [4:0] directed_miss [$];
+    record_t answered [$];
 
     // learn requests seen this cycle
     key_t learn_keys [$];
@@ -452,6 +464,12 @@ package ovl_bench_pkg;
       bit [31:0] vteps [$];
 
       checked_results++;
+      if (entry.record) begin
+        record_t r;
+        r.pipe = p;
+        r.result = result;
+        answered.push_back(r);
+      end
       observed[R_LEARN] = 0;
       for (int j = 0; j < flights.size(); j++)
         if (flights[j].pipe == p && flights[j].start <= entry.sample + latency && flights[j].until_cycle >= entry.sample)
@@ -969,23 +987,34 @@ package ovl_bench_pkg;
       return A_LOCAL_VTEP_VALID;
     endfunction
 
+    // like a table write, a configuration write needs pipe 0 in the mask, else it gets ERROR and
+    // changes no register and no pipe
     task config_write(int index, bit [31:0] value);
-      for (int p = 0; p < PIPES; p++)
-        if (mask_model[p]) begin
-          flight_t f;
-          f.is_config = 1;
-          f.table_id = 0;
-          f.index = index;
-          f.old_row = {96'd0, image[p].config_value(index)};
-          f.start = vif.cycle;
-          f.until_cycle = NEVER;
-          f.pipe = p;
-          flights.push_back(f);
-          image[p].set_config(index, value);
-        end
-      reg_write(config_address(index), value);
-      top_config[index] = value;
-      model_end_write(vif.cycle + flight_margin);
+      bit [31:0] unused;
+      int status;
+      int expected_status = mask_model[0] ? AHB_OKAY : AHB_ERROR;
+      if (expected_status == AHB_OKAY)
+        for (int p = 0; p < PIPES; p++)
+          if (mask_model[p]) begin
+            flight_t f;
+            f.is_config = 1;
+            f.table_id = 0;
+            f.index = index;
+            f.old_row = {96'd0, image[p].config_value(index)};
+            f.start = vif.cycle;
+            f.until_cycle = NEVER;
+            f.pipe = p;
+            flights.push_back(f);
+            image[p].set_config(index, value);
+          end
+      ahb_transfer(1, config_address(index), value, 3'd2, 0, unused, status);
+      if (status != expected_status)
+        fail($sformatf("configuration write of %h to %h got status %0d, expected %0d (pipe 0 %s the mask)", value,
+                       config_address(index), status, expected_status, mask_model[0] ? "in" : "out of"));
+      if (expected_status == AHB_OKAY) begin
+        top_config[index] = value;
+        model_end_write(vif.cycle + flight_margin);
+      end
     endtask
 
     // waiting
@@ -3860,6 +3889,318 @@ package ovl_bench_pkg;
         check_home_row(pipe, make_key(vni_bds[1], host_macs[1][h]));
     endtask
 
+    // rejoin after memory bist and power-up
+
+    function void directed(int p, bit [255:0] desc, bit [4:0] miss);
+      push(p, 2, desc, 0, 0, 1);
+      directed_pipe.push_back(p);
+      directed_desc.push_back(desc);
+      directed_miss.push_back(miss);
+    endfunction
+
+    // each pipe's recorded results in the order of its directed descriptors
+    task check_directed(string label);
+      wait_traffic_done();
+      foreach (directed_pipe[j]) begin
+        int p = directed_pipe[j];
+        int rank = 0;
+        int found = -1;
+        int seen = 0;
+        for (int k = 0; k < j; k++)
+          if (directed_pipe[k] == p)
+            rank++;
+        foreach (answered[i])
+          if (answered[i].pipe == p) begin
+            if (seen == rank)
+              found = i;
+            seen++;
+          end
+        if (found < 0)
+          fail($sformatf("%s: pipe %0d gave no result for dip %h port %0d vni %h", label, p,
+                         directed_desc[j][D_DIP_LO +: 32], directed_desc[j][D_PORT_LO +: 16],
+                         directed_desc[j][D_VNI_LO +: 24]));
+        else if (answered[found].result[R_MISS_LO +: 5] != directed_miss[j])
+          fail($sformatf("%s: pipe %0d answered miss %0d for dip %h port %0d vni %h, expected miss %0d", label, p,
+                         answered[found].result[R_MISS_LO +: 5], directed_desc[j][D_DIP_LO +: 32],
+                         directed_desc[j][D_PORT_LO +: 16], directed_desc[j][D_VNI_LO +: 24], directed_miss[j]));
+      end
+      note($sformatf("%s: %0d directed results checked", label, directed_pipe.size()));
+      directed_pipe.delete();
+      directed_desc.delete();
+      directed_miss.delete();
+      answered.delete();
+    endtask
+
+    task write_case_config();
+      config_write(CASE_SLOT, CASE_VTEP);
+      config_write(CFG_VTEP_VALID, CASE_VALID);
+      config_write(CFG_VXLAN_PORT, CASE_PORT);
+    endtask
+
+    task expect_config_registers(string label);
+      bit [31:0] value;
+      int indexes [3] = '{CASE_SLOT, CFG_VTEP_VALID, CFG_VXLAN_PORT};
+      foreach (indexes[k]) begin
+        bit [31:0] mask = (indexes[k] < 16) ? 32'hffff_ffff : 32'h0000_ffff;
+        reg_read(config_address(indexes[k]), value);
+        if ((value & mask) != (top_config[indexes[k]] & mask))
+          fail($sformatf("%s: register %h reads %h, expected %h", label, config_address(indexes[k]), value,
+                         top_config[indexes[k]] & mask));
+      end
+    endtask
+
+    // the local vtep of the case with its port, the old port, and an address next to it
+    task case_lookups(bit [7:0] pipes, string label);
+      wait_cycles(int'(flight_margin) + 4);
+      for (int p = 0; p < PIPES; p++)
+        if (pipes[p]) begin
+          directed(p, descriptor(rand32(), CASE_VTEP, CASE_PORT[15:0], CASE_VNI, rand_mac(), rand_mac(), rand32()),
+                   MISS_VNI);
+          directed(p, descriptor(rand32(), CASE_VTEP, VXLAN_PORT_RESET, CASE_VNI, rand_mac(), rand_mac(), rand32()),
+                   MISS_PORT);
+          directed(p, descriptor(rand32(), CASE_VTEP + 1, CASE_PORT[15:0], CASE_VNI, rand_mac(), rand_mac(),
+                                 rand32()), MISS_TUNNEL);
+        end
+      check_directed(label);
+    endtask
+
+    // one descriptor of the case on each pipe, whose miss code follows from what the registers read
+    task register_lookups(bit [7:0] pipes, string label);
+      bit [31:0] vtep;
+      bit [31:0] valid;
+      bit [31:0] vxlan;
+      bit [31:0] geneve;
+      bit [4:0] miss;
+      reg_read(config_address(CASE_SLOT), vtep);
+      reg_read(A_LOCAL_VTEP_VALID, valid);
+      reg_read(A_VXLAN_PORT, vxlan);
+      reg_read(A_GENEVE_PORT, geneve);
+      if (!valid[CASE_SLOT] || vtep != CASE_VTEP)
+        miss = MISS_TUNNEL;
+      else if (CASE_PORT[15:0] != vxlan[15:0] && CASE_PORT[15:0] != geneve[15:0])
+        miss = MISS_PORT;
+      else
+        miss = MISS_VNI;
+      wait_cycles(int'(flight_margin) + 4);
+      for (int p = 0; p < PIPES; p++)
+        if (pipes[p])
+          directed(p, descriptor(rand32(), CASE_VTEP, CASE_PORT[15:0], CASE_VNI, rand_mac(), rand_mac(), rand32()),
+                   miss);
+      check_directed(label);
+    endtask
+
+    task bist_running(bit [7:0] pipes, string label);
+      bit [31:0] value;
+      reg_read(A_MBIST_STATUS, value);
+      if ((value[23:16] & pipes) != pipes)
+        fail($sformatf("%s: bist of pipes %b not running (MBIST_STATUS %h)", label, pipes, value));
+    endtask
+
+    // bist finished, the pipes back in the mask and the engine idle; each pipe but 0 then holds pipe 0's
+    // tables and the registers' configuration, whether it joined directly or through the sweep
+    task wait_bist_back(bit [7:0] pipes, string label);
+      bit [31:0] value;
+      longint done_cycle;
+      int polls = 0;
+      do begin
+        wait_cycles(100);
+        reg_read(A_MBIST_STATUS, value);
+        polls++;
+      end while ((value[7:0] & pipes) != pipes && polls < 200);
+      if ((value[7:0] & pipes) != pipes || (value[15:8] & pipes) != 0)
+        fail($sformatf("%s: bist of pipes %b: MBIST_STATUS %h", label, pipes, value));
+      done_cycle = vif.cycle;
+      polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_STATUS, value);
+        polls++;
+      end while (((value[15:8] & pipes) != pipes || value[24]) && polls < 2000);
+      if ((value[15:8] & pipes) != pipes || value[24])
+        fail($sformatf("%s: pipes %b never returned to the mask with the engine idle (STATUS %h)", label, pipes, value));
+      note($sformatf("%s: pipes %b in the mask with the engine idle %0d cycles after their bist was seen done", label,
+                     pipes, vif.cycle - done_cycle));
+      if (pipes[0]) begin
+        image[0].clear_tables();
+        view.reset();
+      end
+      for (int p = 1; p < PIPES; p++)
+        if (pipes[p])
+          image[p].copy_from(image[0]);
+      mask_model |= pipes;
+    endtask
+
+    // core_rst_n alone, with no traffic
+    task core_reset_alone();
+      bit [31:0] value;
+      int status;
+      @(negedge vif.core_clk);
+      #0.3;
+      vif.core_rst_n = 0;
+      for (int p = 0; p < PIPES; p++)
+        service_state[p] = SVC_EITHER;
+      wait_cycles(latency + 6);
+      #0.2;
+      vif.core_rst_n = 1;
+      model_core_reset();
+      for (int k = 0; k < 50; k++) begin
+        ahb_transfer(0, A_ID, 32'h0, 3'd2, 0, value, status);
+        if (status == AHB_OKAY)
+          break;
+      end
+      if (status != AHB_OKAY)
+        fail("no access completes after core_rst_n");
+    endtask
+
+    // configuration writes during pipe 0's own bist are refused, and every pipe answers with the
+    // configuration written after it
+    task rejoin_during_bist(bit [7:0] tested);
+      string label = $sformatf("writes during bist %h", tested);
+      note($sformatf("%s: configuration writes during the bist of pipe 0", label));
+      reg_expect(A_STATUS, 32'h000f_0f00, 32'h01ff_ffff);
+      reg_write(A_MBIST_START, {24'd0, tested});
+      mask_model &= ~tested;
+      wait_cycles(100);
+      bist_running(tested, label);
+      write_case_config();
+      bist_running(tested, label);
+      expect_config_registers(label);
+      wait_bist_back(tested, label);
+      set_service(8'h0f, 0);
+      register_lookups(8'h0f, {label, ", before the writes again"});
+      write_case_config();
+      expect_config_registers(label);
+      case_lookups(8'h0f, label);
+    endtask
+
+    // pipes 1 to 3 in bist miss a configuration write, then pipe 0's bist ends last, so that they
+    // join in its cycle
+    task rejoin_with_pipe0();
+      bit [31:0] value;
+      string label = "join with pipe 0";
+      note($sformatf("%s: a configuration write during the bist of pipes 1 to 3, then pipe 0's bist", label));
+      core_reset_alone();
+      reg_read(A_STATUS, value);
+      if (value[8])
+        fail($sformatf("%s: pipe 0 in the mask too early for a write before it (STATUS %h)", label, value));
+      config_write(CFG_VXLAN_PORT, CASE_PORT);
+      expect_config_registers(label);
+      wait_pipes_ready(8'h0f);
+      reg_expect(A_SERVICE, 32'h0);
+      reg_write(A_MBIST_START, 32'h0e);
+      mask_model &= 8'hf1;
+      wait_cycles(100);
+      write_case_config();
+      reg_write(A_MBIST_START, 32'h01);
+      mask_model &= 8'hf0;
+      bist_running(8'h0f, label);
+      expect_config_registers(label);
+      wait_bist_back(8'h0f, label);
+      set_service(8'h0f, 0);
+      case_lookups(8'h0f, label);
+    endtask
+
+    // pipes 4 to 7 are powered and ready while pipe 0's bist still runs
+    task rejoin_after_power_up();
+      bit [31:0] status;
+      bit [31:0] bist;
+      bit [31:0] power;
+      bit [15:0] vxlan = 16'd4800;
+      bit [15:0] geneve = 16'd6100;
+      longint start;
+      int overlap_state = -1;
+      int polls = 0;
+      string label = "power-up during bist";
+      note($sformatf("%s: power-up of pipes 4 to 7 during the bist of pipes 0 to 3", label));
+      core_reset_alone();
+      wait_pipes_ready(8'h0f);
+      configure_local_vteps();
+      config_write(5, local_invalid);
+      config_write(CFG_VXLAN_PORT, vxlan);
+      config_write(CFG_GENEVE_PORT, geneve);
+      for (int v = 0; v < 5; v++)
+        table_write(int'(T_VNI0) + (v == 2 ? 1 : 0), vni_index(v == 2 ? 1 : 0, vnis[v]), vni_row(1, vnis[v], vni_bds[v]));
+
+      start = vif.cycle;
+      reg_write(A_MBIST_START, 32'h0f);
+      mask_model = '0;
+      reg_write(A_PWR_CTRL, 32'd1);
+      if (vif.cycle - start >= 200)
+        fail($sformatf("%s: power-up requested %0d cycles after the bist", label, vif.cycle - start));
+      do begin
+        wait_cycles(20);
+        reg_read(A_MBIST_STATUS, bist);
+        reg_read(A_STATUS, status);
+        reg_read(A_PWR_STATUS, power);
+        polls++;
+        if (overlap_state < 0 && bist[16] && !bist[0] && status[23:20] == 4'hf && !status[16])
+          overlap_state = power[2:0];
+      end while (bist[3:0] != 4'hf && polls < 400);
+      if (overlap_state < 0)
+        fail($sformatf("%s: pipes 4 to 7 were never ready while the bist of pipe 0 ran", label));
+      else
+        note($sformatf("%s: pipes 4 to 7 ready during the bist of pipe 0, sequencer in state %0d", label,
+                       overlap_state));
+      wait_bist_back(8'h0f, label);
+      wait_power_state(4);
+      polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_STATUS, status);
+        polls++;
+      end while ((status[15:12] != 4'hf || status[24]) && polls < 2000);
+      if (status[15:12] != 4'hf || status[24])
+        fail($sformatf("%s: pipes 4 to 7 never joined the mask (STATUS %h)", label, status));
+      for (int p = SWITCHED_FIRST; p < PIPES; p++) begin
+        clear_observed(p);
+        image[p].copy_from(image[0]);
+      end
+      mask_model = 8'hff;
+
+      // every table is empty after the bist, so a descriptor to a local vtep with either port ends at the vni
+      set_service(8'hf0, 0);
+      for (int p = SWITCHED_FIRST; p < PIPES; p++)
+        case_switch_lookups(p, MISS_VNI, vxlan, geneve);
+      check_directed($sformatf("%s, pipes 4 to 7", label));
+      set_service(8'hff, 0);
+      for (int p = 0; p < SWITCHED_FIRST; p++)
+        case_switch_lookups(p, MISS_VNI, vxlan, geneve);
+      check_directed($sformatf("%s, pipes 0 to 3", label));
+
+      // the vni rows written again reach every pipe
+      for (int v = 0; v < 5; v++)
+        table_write(int'(T_VNI0) + (v == 2 ? 1 : 0), vni_index(v == 2 ? 1 : 0, vnis[v]), vni_row(1, vnis[v], vni_bds[v]));
+      wait_cycles(int'(flight_margin) + 4);
+      for (int p = 0; p < PIPES; p++)
+        case_switch_lookups(p, MISS_MAC, vxlan, geneve);
+      check_directed($sformatf("%s, vni rows written again", label));
+      for (int p = SWITCHED_FIRST; p < PIPES; p++) begin
+        int v = p - SWITCHED_FIRST;
+        check_row(p, int'(T_VNI0) + (v == 2 ? 1 : 0), vni_index(v == 2 ? 1 : 0, vnis[v]), 2);
+      end
+    endtask
+
+    // every local vtep with both ports, an invalid local vtep, and the VXLAN port's reset value
+    function void case_switch_lookups(int p, bit [4:0] miss, bit [15:0] vxlan, bit [15:0] geneve);
+      for (int k = 0; k < 4; k++)
+        directed(p, descriptor(remotes[k], local_vteps[k], k % 2 ? geneve : vxlan, vnis[k], rand_mac(), rand_mac(),
+                               rand32()), miss);
+      directed(p, descriptor(remotes[0], local_invalid, vxlan, vnis[0], rand_mac(), rand_mac(), rand32()), MISS_TUNNEL);
+      directed(p, descriptor(remotes[0], local_vteps[1], VXLAN_PORT_RESET, vnis[0], rand_mac(), rand_mac(), rand32()),
+               MISS_PORT);
+    endfunction
+
+    // test: configuration and tables of pipes that join the mask after bist and power-up
+    task test_rejoin();
+      start_run();
+      rejoin_during_bist(8'h01);
+      core_reset_alone();
+      wait_pipes_ready(8'h0f);
+      rejoin_during_bist(8'h0f);
+      rejoin_with_pipe0();
+      rejoin_after_power_up();
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -3874,6 +4215,7 @@ package ovl_bench_pkg;
         "timeout_reset": test_timeout_reset();
         "service": test_service();
         "mbist": test_mbist();
+        "rejoin": test_rejoin();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
