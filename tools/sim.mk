@@ -3,7 +3,7 @@
 SIM_BUILD ?= build/tb
 SIM_FILES ?= tb/bench.f
 SIM_TOP ?= ovl_tb
-SIM_TESTS ?= workload learning flood ecmp ahb resets power timeout service mbist crossing timeout_reset
+SIM_TESTS ?= workload learning flood ecmp ahb resets power timeout service mbist rejoin crossing timeout_reset
 SIM_PERIOD_NS ?= 0.943
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
