@@ -53,7 +53,47 @@ foreach net [$block getNets] {
     lappend held_out $net
   }
 }
+
+# Routed alone, the trunk would take the track in front of a partition pin that the signal route
+# needs for that pin, so each partition pin other than the clock keeps a lane of 2 um outward on its
+# own layer until the trunk is routed.
+set lane_length [expr {2 * [$block getDefUnits]}]
+set pin_lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ovl_pipe"} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "core_clk" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    }
+    set pin [$iterm getBBox]
+    set x0 [$pin xMin]
+    set y0 [$pin yMin]
+    set x1 [$pin xMax]
+    set y1 [$pin yMax]
+    if {$y1 >= [$outline yMax]} {
+      set y0 $y1
+      set y1 [expr {$y1 + $lane_length}]
+    } elseif {$y0 <= [$outline yMin]} {
+      set y1 $y0
+      set y0 [expr {$y0 - $lane_length}]
+    } elseif {$x1 >= [$outline xMax]} {
+      set x0 $x1
+      set x1 [expr {$x1 + $lane_length}]
+    } else {
+      set x1 $x0
+      set x0 [expr {$x0 - $lane_length}]
+    }
+    lappend pin_lanes [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+}
+puts "held trunk: [llength $pin_lanes] partition pin lanes kept free"
+
 detailed_route -top_routing_layer $top_layer -output_drc $::env(STAGE_OUT).trunk_drc.rpt
+foreach lane $pin_lanes {
+  odb::dbObstruction_destroy $lane
+}
 set trunk_violations [regexp -all -line {^\s*violation type} [read [open $::env(STAGE_OUT).trunk_drc.rpt]]]
 if {$trunk_violations} {
   error "the trunk's own route left $trunk_violations violations"
