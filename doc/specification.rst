@@ -1164,9 +1164,10 @@ broadcast input register 546), 1,534 repair buffers, 665 port buffers and 504 cl
 Late changes
 ------------
 
-A change of the RTL after a release goes into that release's routed layout as an ECO, so that what
-was signed off stays where it was. The release's commit keeps its RTL and scripts as they were, so
-that ``make`` rebuilds its database. The change is a patch in ``eco/`` that make applies to a copy
+A change of the RTL after a release goes either into that release's routed layout as an ECO, so
+that what was signed off stays where it was, or into a new layout of both levels from the current
+RTL, which is signed off in full again. For an ECO, the release's commit keeps its RTL and scripts
+as they were, so that ``make`` rebuilds its database. The change is a patch in ``eco/`` that make applies to a copy
 of the RTL and tests. The ECO is a script on the release's database, and has its own sign-off
 configuration, which includes the release's limits and adds a ``[frozen]`` table of what may move
 and its own targets. The base flow of both levels has no ECO stage, so the configuration of a
@@ -1178,9 +1179,12 @@ it stands, and routes only the nets that it changes, with every other wire held.
 no scan chain, and one that the ECO takes into use stays off the chains, so the scan check's counts
 of the release still hold.
 
-Release 1.1 was the first change made this way, as a functional ECO with new cells on release 1.0,
-before the ECO took the form above (its own record and commit, 3aab93a). The next change is planned
-as a metal-only ECO on release 2.0.
+Release 1.1 was the first change made as an ECO, a functional one with new cells on release 1.0,
+before the ECO took the form above (its own record and commit, 3aab93a). Its scripts stay in
+``eco/release_1.1``, outside the build. Release 2.1 took the next change, to configuration writes,
+by a new layout of both levels: the register block's 560 configuration flops take their data from
+the command register instead of the bus, which in metal alone would rewire every one of their
+inputs.
 
 Verification
 ------------
