@@ -47,4 +47,9 @@ Run                                              Stage     WNS (ns) TNS (ns) Hol
 `ovl_top release 2.0 route <release_2.0.rst>`_   routed    +0.014   0.000    +0.011    0        0   5,909
 `ovl_top release 2.0 trim <release_2.0.rst>`_    trim      +0.061   0.000    +0.013    0        0   5,909
 `ovl_top release 2.0 <release_2.0.rst>`_         sign-off  +0.059   0.000    +0.013    0        0   5,909
+`ovl_top 2.1 first route <release_2.1.rst>`_     routed    -0.017   -0.837   +0.014    0        1   5,875
+`ovl_top release 2.1 route <release_2.1.rst>`_   routed    -0.017   -0.831   +0.014    0        0   5,875
+`ovl_top release 2.1 trim <release_2.1.rst>`_    trim      +0.055   0.000    +0.014    0        0   5,875
+`ovl_pipe release 2.1 <release_2.1.rst>`_        sign-off  +0.031   0.000    +0.009    0        0   3,205
+`ovl_top release 2.1 <release_2.1.rst>`_         sign-off  +0.063   0.000    +0.013    0        0   5,875
 ================================================ ========= ======== ======== ========= ======== === ===============
