@@ -7,15 +7,15 @@ changes the architecture gets the same review. Rows R1 to R19 come from the revi
 plan, rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the
 designed clock structure of the top and the placement of the clamps, rows R20 to R23 from the review
 of the plan for release 2.0, rows U1 and U2 from the review of release 1.1 as a new user builds it,
-and rows V1 to V3 from the work on release 2.0. Sections named in the fix column are those of the
-Novarupta-OVL specification unless the Novarupta-OVL interface is named. Bench runs are those of the
-specification (Verification), and run records are named by their titles. A row is closed when its
-run passes.
+rows V1 to V3 from the work on release 2.0, and rows W1 to W5 from the work on release 2.1. Sections
+named in the fix column are those of the Novarupta-OVL specification unless the Novarupta-OVL
+interface is named. Bench runs are those of the specification (Verification), and run records are
+named by their titles. A row is closed when its run passes.
 
 The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
-partition's and the top's whole sign-off pass on the release 2.0 build. The scan shift, unknown,
-off-state and flat timing checks pass, and the spine alignment check fails at 16.4 ps (SS) and
-16.9 ps (FF) pair by pair (Novarupta-OVL design checks), so the rows that rest on it are still
+partition's and the top's whole sign-off pass on the release 2.1 build. The scan shift, unknown,
+off-state and flat timing checks pass, and the spine alignment check fails at 17.2 ps (SS) and
+14.7 ps (FF) pair by pair (Novarupta-OVL design checks), so the rows that rest on it are still
 open.
 
 .. list-table::
@@ -338,3 +338,48 @@ open.
      - The attempt was judged on the routed and trimmed layout; the estimate's check stays as a
        comparison between layouts and is listed as a weakness.
      - record "Spine alignment: the fourth attempt"
+   * - W1
+     - serious
+     - A configuration write made while pipe 0 was out of the mask (during its own BIST) ended with
+       OKAY but never reached pipe 0, which rejoins directly; and pipes that joined in the same
+       cycle as pipe 0 after their BIST or a power-up skipped the restore sweep whatever had been
+       written. Each such pipe kept reset or stale configuration flops and missed every tunnel of
+       its own (miss 1), for good.
+     - A configuration write needs pipe 0 in the mask, else it gets ERROR and no register changes;
+       a pipe joins directly with pipe 0 only while no configuration write has been sent since
+       ``core_rst_n`` (Novarupta-OVL interface, Table access; Pipe service and the broadcast mask).
+     - bench run rejoin, which fails on the design before the change in each of its three cases
+   * - W2
+     - moderate
+     - The flat-timing and alignment judges failed a session only on a time-out and read the
+       figures beside its log, which nothing removed, so a flat session that stopped on an error
+       passed on the previous run's figures; the targets check graded an old floorplan log when
+       the placed database was missing.
+     - A session counts only when its log ends in ``exit 0``; each check removes its sessions' logs,
+       figures and tables first; a floorplan session that did not run fails the targets check.
+     - ``checks-selftest-stale`` (four bad inputs), also in CI
+   * - W3
+     - moderate
+     - Routed alone ahead of the signals, the top's trunk took the M5 track in front of pipe 6's
+       ``pipe_rst_n`` pin, and the signal route then reached the pin only through an M6 via over
+       the partition's obstruction: one short, which rerouting the net and its 53 neighbours did
+       not remove.
+     - Every partition pin but the clock keeps a 2 um lane on its layer while the trunk is routed.
+     - record "Release 2.1"; the top's route has no violation
+   * - W4
+     - minor
+     - With several jobs, the top's floorplan could start before the partition's Liberty views
+       were written and stop on a missing view.
+     - The floorplan depends on the views as well as the abstract.
+     - ``make -j3 all`` of a clean clone, record "Release 2.1"
+   * - W5
+     - minor
+     - The interface stated the condition for skipping the sweep differently from the
+       specification, and left six rules to be guessed from the ports: the count of a descriptor
+       that is both back-to-back and out of service, when a write and ``OP_IN_SERVICE`` take effect,
+       the status counters across BIST, unused row bits, ``ahb_irq`` during ``hresetn`` and what
+       "off" means for ``MBIST_START``.
+     - Each is stated once where a reader looks for it (Novarupta-OVL interface: Descriptors and
+       results, Broadcast messages, Table rows, Clocks and resets, Memory BIST, Outcomes where
+       requests meet, Pipe service and the broadcast mask).
+     - documents only

@@ -104,8 +104,8 @@ paths can differ.
 sign-off constraints and once with the hand-off files, and fails when the worst setup or hold slack
 at a port differs by more than 0.1 ps or is timed by only one of them. On the release 1.0 layout the
 two agree within 0.002 ps at every port, 671 timed of 715 in the partition and 2,358 of 2,711 at the
-top, and a run at TT agrees within 0.001 ps; on the layouts of releases 1.1 and 2.0 they agree
-within 0.002 ps as well. ``make checks`` runs this check, and its self-test moves one budget by 1 ns
+top, and a run at TT agrees within 0.001 ps; on the layouts of releases 1.1, 2.0 and 2.1 they
+agree within 0.002 ps as well. ``make checks`` runs this check, and its self-test moves one budget by 1 ns
 and sees it fail. The numbers hold for the layout that they were
 generated from, so ``make views`` writes them again after every new layout.
 
@@ -227,32 +227,32 @@ the clock pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
      - Run
    * - ``core_clk``
      - SS
-     - 638.7 ps
-     - 14.9 ps
-     - 369.6 to 378.3 ps
-     - 252.3 ps
-     - release 2.0 build after the trim, ``checks-flat``
+     - 631.8 ps
+     - 12.9 ps
+     - 362.3 to 370.4 ps
+     - 252.8 ps
+     - release 2.1 build after the trim, ``checks-flat``
    * - ``core_clk``
      - FF
-     - 376.2 ps
-     - 17.9 ps
-     - 217.4 to 220.3 ps
-     - 146.6 ps
-     - release 2.0 build after the trim, ``checks-flat``
+     - 369.2 ps
+     - 13.7 ps
+     - 209.4 to 214.6 ps
+     - 146.7 ps
+     - release 2.1 build after the trim, ``checks-flat``
    * - ``core_clk``
      - TT
-     - 486.1 ps (sign-off's mean clock arrival)
-     - 7.3 ps at the port registers (sign-off, worst corner)
+     - 477.1 ps (sign-off's mean clock arrival)
+     - 6.3 ps at the port registers (sign-off, worst corner)
      -
      -
-     - ovl_top release 2.0
+     - ovl_top release 2.1
    * - ``hclk``
      - SS, TT, FF
-     - 173.9 ps, 130.4 ps, 105.7 ps
+     - 157.2 ps, 115.4 ps, 92.1 ps
      - included above
      -
      -
-     - ovl_top release 2.0
+     - ovl_top release 2.1
 
 Clocks and resets
 -----------------
@@ -458,8 +458,8 @@ Board requirements
    * - VDD, VDD_SW
      - One voltage for both, 0.7 V in the UPF. Timing is closed at 0.63 V (SS).
    * - Power at the workload
-     - VDD 200.4 mW (the top's cells 15.8 mW and pipes 0 to 3 at 46.15 mW each) and VDD_SW
-       184.6 mW, from the top's release sign-off at the testbench's workload, which is the peak
+     - VDD 199.8 mW (the top's cells 15.6 mW and pipes 0 to 3 at 46.05 mW each) and VDD_SW
+       184.2 mW, from the top's release 2.1 sign-off at the testbench's workload, which is the peak
    * - Drop outside the block
      - The specification's drop limits count from the bumps, so the package and board must deliver
        each rail at the bumps within the voltage of the corner.
@@ -637,12 +637,14 @@ regulator takes longer than about a millisecond to raise its good signal, write 
 Open items
 ----------
 
-Release 2.0 is the build of both levels from a clean clone that passed the sign-off command's
-release run at both levels (record "Release 2.0"): both levels laid out again from the current RTL,
-the power-good time-out in the netlist from synthesis on, with spare cells (Spare cells). One
-target of the design checks is missed and listed with its figure in ``signoff/pending``; the
-requirements let it stand after three attempts, and a fourth also missed it, so the design is
-released but not signed off in full.
+Release 2.1 is the build of both levels from a clean clone that passed the sign-off command's
+release run at both levels (record "Release 2.1"): release 2.0 with configuration writes that need
+pipe 0 in the mask, both levels laid out again from the current RTL, with spare cells (Spare cells).
+The top's pins keep their edges and regions, but 289 of 2,711 moved along the west and south edges
+against release 2.0, so the abstract in ``views/`` must be read again. One target of the design
+checks is missed and listed with its figure in ``signoff/pending``; the requirements let it stand
+after three attempts, and a fourth also missed it, so the design is released but not signed off in
+full.
 
 .. list-table::
    :header-rows: 1
@@ -650,18 +652,19 @@ released but not signed off in full.
    * - Item
      - State
    * - Registers on both sides of the spine ports within 15 ps
-     - 16.4 ps at SS and 16.9 ps at FF pair by pair in release 2.0 (21.7 ps and 14.7 ps in release
-       1.1), after the fourth attempt (record "Spine alignment: the fourth attempt"). The
+     - 17.2 ps at SS and 14.7 ps at FF pair by pair in release 2.1 (16.4 ps and 16.9 ps in release
+       2.0), after the fourth attempt (record "Spine alignment: the fourth attempt"). The
        partition's spine budgets still give up 20 ps of setup and 10 ps of hold for it
        (Novarupta-OVL specification, Budgets), and flat timing across both levels meets setup
-       (+31.9 ps at SS) and hold (+9.9 ps at FF) with it.
+       (+31.9 ps at SS) and hold (+8.0 ps at FF) with it.
    * - SDC for tools other than the sign-off command
      - Produced for each mode and corner, and held equal to the sign-off constraints port by port
        (Views, Hand-off constraints). Its output budgets carry sign-off's common-path credit.
    * - Later changes
-     - Planned as metal-only ECOs on release 2.0 with the spare cells, in the form that the
-       Novarupta-OVL specification (Late changes) gives. None has been made.
+     - As a metal-only ECO with the spare cells, in the form that the Novarupta-OVL specification
+       (Late changes) gives, or as a new layout of both levels, as release 2.1 was. No metal-only
+       ECO has been made.
 
-The top's drop, DRC, scan shift and off-state simulations of release 2.0 are in its record; the
-off-state runs include time-outs and a withdrawal. The committed views are those of the release 2.0
+The top's drop, DRC, scan shift and off-state simulations of release 2.1 are in its record; the
+off-state runs include time-outs and a withdrawal. The committed views are those of the release 2.1
 build, and sign-off holds them equal to the rebuilt ones.

@@ -801,11 +801,12 @@ read or not, so each MAC way gets +1.01 mW and each other macro -1.99 mW (run re
 whole sign-off", SRAM power). Logic power comes from the activity of the workload run. These figures
 rest on the estimates above, not on characterized macros.
 
-Sign-off computes the static drop at the workload's activity, with each partition at the 46.15 mW
-of its own run. On the release layout the top's grid drops 1.31% on VDD (at ``u_pipe3``), 1.58% on
-VDD_SW (at ``u_pipe6``) and 1.49% on VSS (at ``u_pipe1``), against its 2.0%, and the partition's
-0.155% on VDD and VSS, against its 0.4% (run records "ovl_top: sign-off" and "ovl_pipe: whole
-sign-off", release runs). The top draws 384.96 mW at the workload, 369.2 mW of it in the partitions.
+Sign-off computes the static drop at the workload's activity, with each partition at the 46.05 mW
+of its own run. On the release 2.1 layout the top's grid drops 1.54% on VDD and 1.89% on VSS (both
+at x 244 um, y 188 um, in the spine at the east side of the keep-out, beside a column clock buffer)
+and 1.58% on VDD_SW (at ``u_pipe6``), against its 2.0%, and the partition's 0.198% on VDD and 0.155%
+on VSS, against its 0.4% (record "Release 2.1"). The top draws 383.97 mW at the workload, 368.4 mW
+of it in the partitions.
 
 Budgets
 -------
@@ -888,7 +889,8 @@ at the top. The power sequencer's status is taken from its spine clamp registers
 the AHB crossing add a 32-bit write data register and a 2-bit counter to the AHB slave. The
 power-good time-out, added after release 1.0, brings the top to 28,323 cells synthesized (47 more
 registers among them) against the partition abstract of release 1.0, and to 28,536 against that of
-release 2.0. Release 2.0 (commit 0bcf665) ends with 21,899 cells in the partition and 41,428 at the
+release 2.0. Release 2.1 (commit 268ce80), with configuration writes that need pipe 0 in the mask,
+synthesizes the top to 28,257 cells and ends with 21,899 cells in the partition and 41,409 at the
 top, of which 336 and 552 are spare cells; the tables below are those of release 1.0. The placed
 netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
 34,456 at the top. The tables are printed by ``scripts/unit_cells.py`` with::
