@@ -10,6 +10,7 @@ module ovl_service_mask
   input  logic             sw_fault,
   input  logic [PIPES-1:0] service_req,
   input  logic             table_written,
+  input  logic [PIPES-1:0] written_pipes,
   input  logic             config_written,
 
   // restore sweep
@@ -57,6 +58,8 @@ module ovl_service_mask
   logic             master_joins;
   logic             master_empty;
   logic             config_untouched;
+  logic [PIPES-1:0] filled;
+  logic [PIPES-1:0] stale;
 
   // port register
   always_ff @(posedge clk) begin
@@ -83,14 +86,27 @@ module ovl_service_mask
   assign leaving = sw_leave ? SWITCHED : '0;
   assign eligible = usable & ~leaving;
 
-  // pipe 0 joins directly. Every other pipe joins directly only while every table is still empty
-  // and the configuration is still at reset (no table write since pipe 0 joined, no configuration
-  // write since reset), also in the cycle that pipe 0 joins; otherwise it waits for a restore sweep.
+  // A pipe's tables are empty from its clear (after its reset or its BIST) until a table write
+  // reaches it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else begin
+      filled <= (filled | written_pipes) & usable;
+    end
+  end
+
+  // Pipe 0 joins directly. Every other pipe joins directly only while its own tables are empty and
+  // every table is still empty with the configuration at reset (no table write since pipe 0 joined,
+  // no configuration write since reset), also in the cycle that pipe 0 joins; otherwise it waits
+  // for a restore sweep. Pipe 0 joins with empty tables, so a pipe that stayed in the mask with
+  // tables written leaves it then and returns through a sweep.
   assign master_joins = eligible[0] && !mask[0];
+  assign stale = master_joins ? (mask & filled & ~PIPES'(1)) : '0;
   assign direct = (master_joins ? PIPES'(1) : '0)
-                | (((master_joins || (mask[0] && master_empty)) && config_untouched) ? (eligible & ~mask) : '0);
+                | (((master_joins || (mask[0] && master_empty)) && config_untouched) ? (eligible & ~mask & ~filled) : '0);
   assign direct_join = direct != '0;
-  assign join_wait = (mask[0] && !(master_empty && config_untouched)) ? (eligible & ~mask & ~PIPES'(1)) : '0;
+  assign join_wait = mask[0] ? (eligible & ~mask & ~PIPES'(1) & ((master_empty && config_untouched) ? filled : '1)) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +132,7 @@ module ovl_service_mask
       leave_sent <= '0;
     end else begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        if (!usable[pipe] || (leaving[pipe] && leave_sent[pipe])) begin
+        if (!usable[pipe] || (leaving[pipe] && leave_sent[pipe]) || stale[pipe]) begin
           mask[pipe] <= 1'b0;
           restoring[pipe] <= 1'b0;
           serving[pipe] <= 1'b0;

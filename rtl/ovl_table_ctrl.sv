@@ -209,6 +209,7 @@ module ovl_table_ctrl
     .sw_fault       (sw_fault),
     .service_req    (service_req),
     .table_written  (table_written),
+    .written_pipes  (table_written ? sent : '0),
     .config_written (config_written),
     .sweep_join     (sweep_join),
     .sweep_finish   (sweep_finish),
