@@ -4190,6 +4190,261 @@ package ovl_bench_pkg;
                MISS_PORT);
     endfunction
 
+    function int row_words(int table_id);
+      if (table_id == int'(T_GROUP))
+        return 1;
+      if (table_id >= int'(T_MAC0) && table_id < int'(T_MAC0) + MAC_WAYS)
+        return 3;
+      return 2;
+    endfunction
+
+    // every listed row of one pipe against the model, with one failure for all the reads that differ,
+    // because a stale table would otherwise use up the error limit
+    task check_case_rows(string label, int pipe, ref int tables [$], ref int indexes [$]);
+      int wrong = 0;
+      int refused = 0;
+      string first = "";
+      foreach (tables[j]) begin
+        row_t row;
+        row_t expected = image[pipe].read(tables[j], indexes[j]);
+        row_t mask = '0;
+        int words = row_words(tables[j]);
+        int status;
+        table_read(pipe, tables[j], indexes[j], row, status, words);
+        for (int k = 0; k < words; k++)
+          mask[32 * k +: 32] = '1;
+        if (status != AHB_OKAY) begin
+          refused++;
+        end else if ((row & mask) != (expected & mask)) begin
+          if (wrong == 0)
+            first = $sformatf("table %0d row %0d reads %h, model %h", tables[j], indexes[j], row & mask,
+                              expected & mask);
+          wrong++;
+        end
+      end
+      if (wrong != 0 || refused != 0)
+        fail($sformatf("%s: pipe %0d: %0d of %0d reads wrong and %0d refused (first wrong: %s)", label, pipe, wrong,
+                       tables.size(), refused, first));
+      else
+        note($sformatf("%s: pipe %0d: %0d rows as the model holds them", label, pipe, tables.size()));
+    endtask
+
+    // mask and engine as they must stay once the pipes are back, seen on a few reads
+    task expect_mask_settled(bit [7:0] pipes, string label);
+      bit [31:0] value;
+      for (int n = 0; n < 4; n++) begin
+        wait_cycles(150);
+        reg_read(A_STATUS, value);
+        if (value[15:8] != pipes || value[24])
+          fail($sformatf("%s: STATUS %h after the pipes were back, expected mask %h and the engine idle", label,
+                         value, pipes));
+      end
+    endtask
+
+    // pipe 0's bist cuts the restore sweep of pipes 4 to 7 after some rows were copied; every pipe must
+    // then hold pipe 0's empty tables, not the rows copied before the cut
+    task rejoin_sweep_cut();
+      bit [31:0] value;
+      bit [31:0] power;
+      int tables [$];
+      int indexes [$];
+      real saved_rise = regulator_rise_ns;
+      int rise_cycles = 50 + rand_below(351);
+      // seed 1 cuts about 1,600 cycles into the sweep, and other seeds spread the cut over 0 to 3,000
+      int cut_wait = (1600 + 977 * (seed - 1)) % 3001;
+      int polls = 0;
+      longint joined;
+      string label = "sweep cut by bist";
+      note($sformatf("%s: bist of pipes 0 to 3 during the restore sweep of pipes 4 to 7", label));
+      core_reset_alone();
+      wait_pipes_ready(8'h0f);
+      reg_expect(A_SERVICE, 32'h0);
+
+      // rows of four tables, spread over the indexes
+      for (int k = 0; k < 16; k++) begin
+        tables.push_back(int'(T_VNI0) + k % 2);
+        indexes.push_back(16 * k + 3);
+        table_write(int'(T_VNI0) + k % 2, 16 * k + 3, vni_row(1, 24'(rand32()), 9'(1 + rand_below(511))));
+        tables.push_back(int'(T_EP0) + k % 2);
+        indexes.push_back(8 * k + 2);
+        table_write(int'(T_EP0) + k % 2, 8 * k + 2, ep_row(1, rand32(), 8'(1 + k)));
+        tables.push_back(int'(T_GROUP));
+        indexes.push_back(16 * k + 7);
+        table_write(T_GROUP, 16 * k + 7, group_row(9'(1 + k), 8'(16 * k)));
+        tables.push_back(int'(T_MEMBER));
+        indexes.push_back(16 * k + 11);
+        table_write(T_MEMBER, 16 * k + 11, member_row({8'h02, 8'(k), rand32()}));
+      end
+
+      // power-up, then the bist once the sweep has run for a while
+      regulator_rise_ns = real'(rise_cycles) * period_ns;
+      reg_write(A_PWR_CTRL, 32'd1);
+      do begin
+        wait_cycles(4);
+        reg_read(A_STATUS, value);
+        polls++;
+      end while (value[15:12] != 4'hf && polls < 1000);
+      if (value[15:12] != 4'hf) begin
+        fail($sformatf("%s: pipes 4 to 7 never joined the mask (STATUS %h)", label, value));
+        regulator_rise_ns = saved_rise;
+        return;
+      end
+      joined = vif.cycle;
+      mask_model |= 8'hf0;
+      wait_cycles(cut_wait);
+      reg_write(A_MBIST_START, 32'h0f);
+      mask_model &= 8'hf0;
+      note($sformatf("%s: good %0d cycles after the request, bist started %0d cycles after pipes 4 to 7 joined",
+                     label, rise_cycles, vif.cycle - joined));
+
+      // bist done, power on, every pipe back and the engine idle for good
+      polls = 0;
+      do begin
+        wait_cycles(100);
+        reg_read(A_MBIST_STATUS, value);
+        polls++;
+      end while (value[3:0] != 4'hf && polls < 200);
+      if (value[3:0] != 4'hf || value[11:8] != 0)
+        fail($sformatf("%s: bist of pipes 0 to 3: MBIST_STATUS %h", label, value));
+      polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_PWR_STATUS, power);
+        reg_read(A_STATUS, value);
+        polls++;
+      end while ((power[2:0] != 4 || value[15:8] != 8'hff || value[24]) && polls < 2000);
+      if (power[2:0] != 4 || value[15:8] != 8'hff || value[24])
+        fail($sformatf("%s: PWR_STATUS %h and STATUS %h, expected state 4, every pipe in the mask and the engine idle",
+                       label, power, value));
+      expect_mask_settled(8'hff, label);
+      regulator_rise_ns = saved_rise;
+      for (int p = 0; p < PIPES; p++)
+        image[p].clear_tables();
+      view.reset();
+      mask_model = 8'hff;
+      for (int p = SWITCHED_FIRST; p < PIPES; p++)
+        clear_observed(p);
+
+      check_case_rows(label, 0, tables, indexes);
+      for (int p = SWITCHED_FIRST; p < PIPES; p++)
+        check_case_rows(label, p, tables, indexes);
+    endtask
+
+    // pipes 1 to 3 keep their rows and their place in the mask while pipe 0 alone is tested; when pipe 0
+    // joins with empty tables they leave and come back through the sweep
+    task rejoin_pipe0_alone();
+      bit [31:0] value;
+      int tables [$];
+      int indexes [$];
+      int polls = 0;
+      bit busy_seen = 0;
+      key_t key = make_key(vni_bds[1], rand_mac());
+      string label = "bist of pipe 0 alone";
+      note($sformatf("%s: pipes 1 to 3 hold rows during the bist of pipe 0", label));
+      core_reset_alone();
+      wait_pipes_ready(8'h0f);
+      reg_expect(A_SERVICE, 32'h0);
+
+      // rows of every kind, those of vnis 0 to 2 where a lookup finds them
+      for (int v = 0; v < 3; v++) begin
+        int way = (v == 2) ? 1 : 0;
+        tables.push_back(int'(T_VNI0) + way);
+        indexes.push_back(vni_index(way, vnis[v]));
+        table_write(int'(T_VNI0) + way, vni_index(way, vnis[v]), vni_row(1, vnis[v], vni_bds[v]));
+      end
+      tables.push_back(int'(T_MAC0) + 1);
+      indexes.push_back(key_index(1, key));
+      table_write(int'(T_MAC0) + 1, key_index(1, key), mac_row(1, key[56:48], key[47:0], remotes[0]));
+      tables.push_back(int'(T_EP0));
+      indexes.push_back(ep_index(0, remotes[0]));
+      table_write(T_EP0, ep_index(0, remotes[0]), ep_row(1, remotes[0], 8'd1));
+      tables.push_back(int'(T_EP1));
+      indexes.push_back(ep_index(1, remotes[2]));
+      table_write(T_EP1, ep_index(1, remotes[2]), ep_row(1, remotes[2], 8'd2));
+      for (int g = 1; g <= 2; g++) begin
+        tables.push_back(int'(T_GROUP));
+        indexes.push_back(g);
+        table_write(T_GROUP, g, group_row(9'd2, 8'(8 * g)));
+        tables.push_back(int'(T_MEMBER));
+        indexes.push_back(8 * g);
+        table_write(T_MEMBER, 8 * g, member_row(next_hop_of(8 * g)));
+      end
+
+      // pipe 0 out, pipes 1 to 3 still in the mask with their rows
+      reg_write(A_MBIST_START, 32'h01);
+      mask_model &= 8'hfe;
+      wait_cycles(100);
+      bist_running(8'h01, label);
+      reg_expect(A_STATUS, 32'h000e_0e00, 32'h00ff_ffff);
+      check_row(1, tables[0], indexes[0], 2);
+      check_row(1, tables[3], indexes[3], 3);
+      check_row(2, tables[4], indexes[4], 2);
+      bist_running(8'h01, label);
+
+      // pipe 0's bist ends, then pipes 1 to 3 are swept with its empty tables
+      polls = 0;
+      do begin
+        wait_cycles(100);
+        reg_read(A_MBIST_STATUS, value);
+        polls++;
+      end while (!value[0] && polls < 200);
+      if (!value[0] || value[8])
+        fail($sformatf("%s: bist of pipe 0: MBIST_STATUS %h", label, value));
+      polls = 0;
+      do begin
+        wait_cycles(20);
+        reg_read(A_STATUS, value);
+        polls++;
+        if (value[24])
+          busy_seen = 1;
+      end while ((value[15:8] != 8'h0f || value[24]) && polls < 2000);
+      if (value[15:8] != 8'h0f || value[24])
+        fail($sformatf("%s: pipes 0 to 3 never returned to the mask with the engine idle (STATUS %h)", label, value));
+      if (busy_seen)
+        note($sformatf("%s: pipes 0 to 3 back in the mask after the engine was seen busy", label));
+      else
+        note($sformatf("%s: pipes 0 to 3 back in the mask, the engine never seen busy", label));
+      expect_mask_settled(8'h0f, label);
+      image[0].clear_tables();
+      view.reset();
+      for (int p = 1; p < SWITCHED_FIRST; p++)
+        image[p].copy_from(image[0]);
+      mask_model = 8'h0f;
+      for (int p = 0; p < SWITCHED_FIRST; p++)
+        check_case_rows(label, p, tables, indexes);
+
+      // the old vnis miss on every pipe, and new rows reach every pipe
+      configure_local_vteps();
+      set_service(8'h0f, 0);
+      wait_cycles(int'(flight_margin) + 4);
+      for (int p = 0; p < SWITCHED_FIRST; p++)
+        for (int v = 0; v < 3; v++)
+          directed(p, descriptor(remotes[0], local_vteps[v], VXLAN_PORT_RESET, vnis[v], rand_mac(), rand_mac(),
+                                 rand32()), MISS_VNI);
+      check_directed($sformatf("%s, old vnis", label));
+      tables.delete();
+      indexes.delete();
+      for (int v = 2; v < 5; v++) begin
+        tables.push_back(int'(T_VNI0));
+        indexes.push_back(vni_index(0, vnis[v]));
+        table_write(T_VNI0, vni_index(0, vnis[v]), vni_row(1, vnis[v], vni_bds[v]));
+      end
+      tables.push_back(int'(T_GROUP));
+      indexes.push_back(1);
+      table_write(T_GROUP, 1, group_row(9'd3, 8'd40));
+      tables.push_back(int'(T_MEMBER));
+      indexes.push_back(41);
+      table_write(T_MEMBER, 41, member_row(next_hop_of(41)));
+      wait_cycles(int'(flight_margin) + 4);
+      for (int p = 0; p < SWITCHED_FIRST; p++) begin
+        check_case_rows($sformatf("%s, new rows", label), p, tables, indexes);
+        for (int v = 2; v < 5; v++)
+          directed(p, descriptor(remotes[0], local_vteps[v % 4], VXLAN_PORT_RESET, vnis[v], rand_mac(), rand_mac(),
+                                 rand32()), MISS_MAC);
+      end
+      check_directed($sformatf("%s, new vnis", label));
+    endtask
+
     // test: configuration and tables of pipes that join the mask after bist and power-up
     task test_rejoin();
       start_run();
@@ -4199,6 +4454,8 @@ package ovl_bench_pkg;
       rejoin_during_bist(8'h0f);
       rejoin_with_pipe0();
       rejoin_after_power_up();
+      rejoin_sweep_cut();
+      rejoin_pipe0_alone();
     endtask
 
     task run_test();
