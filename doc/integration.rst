@@ -613,8 +613,8 @@ Registers are listed in the Novarupta-OVL interface (Register map). After ``core
 1. Read ``ID`` until it answers 0x4F564C01, then wait until ``STATUS`` bits 19:16 show
    ``pipe_ready`` of pipes 0 to 3. ``PARAMS`` reads 0x886 (6 MAC ways, 8 pipes, 8 pending entries).
 2. Memory BIST, if wanted, runs now, while every pipe is out of service. Write 0x0F to
-   ``MBIST_START`` so that pipes 0 to 3 are tested together, since a test of pipe 0 alone leaves its
-   tables empty and those of pipes 1 to 3 as they were. Then read ``MBIST_STATUS`` and
+   ``MBIST_START`` so that pipes 0 to 3 are tested together, since a test of pipe 0 alone leaves
+   pipes 1 to 3 untested. Then read ``MBIST_STATUS`` and
    ``MBIST_FAILN``.
 3. Write the local VTEP addresses (``LOCAL_VTEPN``) and their valid bits (``LOCAL_VTEP_VALID``), and
    the UDP ports if they differ from 4789 (``VXLAN_PORT``) and 6081 (``GENEVE_PORT``). These writes,

@@ -297,9 +297,8 @@ A reset of ``pipe_rst_n`` alone returns that pipe's lookup pipeline, table-port 
 shadow, configuration flops, counters and in-service flag to reset. Its credit counter at the top is
 held full meanwhile, and its tables are cleared after release. The pipe resets are driven by the
 power sequencer, so apart from ``core_rst_n`` only pipes 4 to 7 are reset alone, and they return
-through the restore sweep. The sweep is skipped only while no table write has been sent since pipe 0
-last joined the mask and no configuration write has been made since ``core_rst_n``, because every
-table is then still empty.
+through the restore sweep, or directly while every table is still empty, as the Novarupta-OVL
+interface (Pipe service and the broadcast mask) states.
 
 The exact outcomes are given in the Novarupta-OVL interface (Clocks and resets).
 
@@ -1252,7 +1251,9 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
        is ready after ``core_rst_n`` get ERROR and leave the registers. Pipes 1 to 3 whose BIST ends
        before pipe 0's return through the restore sweep after a configuration write, and pipes 4 to 7
        powered up during the BIST of pipes 0 to 3 return the same way. Every pipe then answers with
-       the configuration that the registers show.
+       the configuration that the registers show. Pipes 4 to 7 whose restore sweep a BIST of pipes 0
+       to 3 cuts, 0 to 3,000 cycles after it starts (by seed), and pipes 1 to 3 that hold rows while
+       pipe 0 alone is tested, hold pipe 0's empty tables afterwards, row by row.
 
 Sign-off takes every run but ``timeout_reset`` and repeats them on the netlists and for each
 mutant, so all of them together should take under about 40 seconds in Verilator. The partition's
