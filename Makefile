@@ -191,6 +191,8 @@ $(PIPE)/views/ovl_pipe.lef: $(PIPE)/views/ovl_pipe_TT.lib
 	@test -f $@
 $(PIPE)/views/ovl_pipe_%.spine: $(PIPE)/views/ovl_pipe_%.lib
 	@test -f $@
+$(PIPE)/views/ovl_pipe_%.ports: $(PIPE)/views/ovl_pipe_%.lib
+	@test -f $@
 
 # drop of the partition's grid as an estimate, while sign-off's workload cannot run
 $(PIPE)/final/ir.rpt: $(PIPE)/final/ovl_pipe.def flow/ovl_pipe/ir_estimate.tcl
@@ -216,7 +218,8 @@ eco-ovl_pipe: $(PIPE)/final/ovl_pipe.def
 gds-ovl_pipe: $(PIPE)/final/ovl_pipe.gds
 ir-ovl_pipe: $(PIPE)/final/ir.rpt
 views-ovl_pipe: $(PIPE)/views/ovl_pipe.lef $(PIPE)/views/ovl_pipe_SS.lib $(PIPE)/views/ovl_pipe_TT.lib \
-  $(PIPE)/views/ovl_pipe_FF.lib $(PIPE)/views/ovl_pipe_SS.spine $(PIPE)/views/ovl_pipe_FF.spine
+  $(PIPE)/views/ovl_pipe_FF.lib $(PIPE)/views/ovl_pipe_SS.spine $(PIPE)/views/ovl_pipe_FF.spine \
+  $(PIPE)/views/ovl_pipe_SS.ports $(PIPE)/views/ovl_pipe_FF.ports
 
 # The whole sign-off of the partition takes up to 36 GB, so it waits for no other whole run but
 # refuses to start beside one. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -234,6 +237,7 @@ TOP := $(BUILD)/ovl_top
 TOP_TCL := $(COMMON_TCL) flow/common/corners.tcl flow/common/open_corners.tcl flow/common/corner_report.tcl \
   flow/ovl_top/setup.tcl constraints/ovl_top.func.sdc $(BLOCK_LEFS_ovl_top) $(BLOCK_LIBS_ovl_top) $(FAST_BLOCK_LIBS_ovl_top) \
   $(PIPE_VIEWS)_SS.spine $(PIPE_VIEWS)_FF.spine
+TOP_PORTS := $(PIPE_VIEWS)_SS.ports $(PIPE_VIEWS)_FF.ports
 top_stage = FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_ovl_top)" $(call stage,ovl_top,$(1),$(2),$(3))
 
 $(TOP)/2_floorplan.odb: flow/ovl_top/power.tcl flow/ovl_top/isolation.tcl
@@ -244,10 +248,10 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP_TCL) flow/common/clock_tree.tcl flow/
 	@$(call top_stage,flow/common/clock_tree.tcl,$<,$(TOP)/5_cts)
 
 # partition registers against the top's registers at the spine ports, after the tree and once routed
-$(TOP)/5_cts.alignment.rpt: $(TOP)/5_cts.odb $(TOP_TCL) flow/ovl_top/clock_alignment.tcl flow/ovl_top/alignment.tcl
+$(TOP)/5_cts.alignment.rpt: $(TOP)/5_cts.odb $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_alignment.tcl flow/ovl_top/alignment.tcl
 	@echo "ovl_top: clock alignment after the tree"
 	@$(call top_stage,flow/ovl_top/clock_alignment.tcl,$<,$(TOP)/5_cts.alignment)
-$(TOP)/8_trim.alignment.rpt: $(TOP)/8_trim.odb $(TOP)/7_route.spef $(TOP_TCL) flow/ovl_top/clock_alignment.tcl \
+$(TOP)/8_trim.alignment.rpt: $(TOP)/8_trim.odb $(TOP)/7_route.spef $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_alignment.tcl \
     flow/ovl_top/alignment.tcl
 	@echo "ovl_top: clock alignment on extracted wires"
 	@SPEF=$(TOP)/7_route.spef \
@@ -278,9 +282,11 @@ $(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP_TCL) flow/ovl_top/detail_route.tcl fl
 	@echo "ovl_top: flow/ovl_top/detail_route.tcl"
 	@$(call top_stage,flow/ovl_top/detail_route.tcl,$<,$(TOP)/7_route)
 
-# Each partition's own clock cells take the threshold flavour that best aligns its registers with
-# the top's at both corners; flavours share footprints, so the routing stands.
-$(TOP)/8_trim.odb: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_TCL) flow/ovl_top/clock_trim.tcl flow/ovl_top/alignment.tcl \
+# The trunk, the column pads, each partition's own clock cells and the leaf buffers of the worst pairs
+# take the threshold flavours that best align the registers on both sides of each spine port at both
+# corners, read port by port from the partition's table; flavours share footprints, so the routing
+# stands.
+$(TOP)/8_trim.odb: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_trim.tcl flow/ovl_top/alignment.tcl \
   flow/ovl_top/port_paths.tcl
 	@echo "ovl_top: flow/ovl_top/clock_trim.tcl"
 	@SPEF=$(TOP)/7_route.spef $(call top_stage,flow/ovl_top/clock_trim.tcl,$<,$(TOP)/8_trim)

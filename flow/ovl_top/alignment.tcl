@@ -9,6 +9,16 @@ proc rising_arrival {pin corner} {
   error "no rising arrival at [get_full_name $pin] at the $corner corner"
 }
 
+# The rising slew at a pin at one corner, in ps. The pin's slew property gives the largest over the
+# corners, so the fast corner would read the slow slew.
+proc rising_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low high]} {
+    error "no rising slew at [get_full_name $pin] at the $corner corner"
+  }
+  return $high
+}
+
 # A partition's own insertion delay at a clock slew: the mean of the shortest and the longest clock
 # tree path of its view, each read from its table at that slew.
 proc quoted_after {text marker start} {
@@ -72,7 +82,7 @@ proc spine_latency {corner slew} {
 # the clock arrival at a partition's registers at its spine ports
 proc pipe_inside {pipe corner} {
   set clock_pin [get_pins $pipe/core_clk]
-  expr {[rising_arrival $clock_pin $corner] + [spine_latency $corner [get_property $clock_pin slew_max_rise]]}
+  expr {[rising_arrival $clock_pin $corner] + [spine_latency $corner [rising_slew $clock_pin $corner]]}
 }
 
 proc clock_pin_of {inst} {

@@ -5,12 +5,15 @@ if {[info exists ::env(SPEF)]} {
   read_spef -corner fast $::env(SPEF)
 }
 source $::env(FLOW_BLOCK)/alignment.tcl
+source $::env(FLOW_BLOCK)/port_alignment.tcl
 
 set lines {}
 set figures {}
 set registers [dict create]
+set pairs [dict create]
 foreach pipe $pipes {
   dict set registers $pipe [spine_registers $pipe]
+  dict set pairs $pipe [spine_port_pairs $pipe]
 }
 foreach corner {slow fast} {
 
@@ -36,6 +39,17 @@ foreach corner {slow fast} {
   }
   dict set figures spine_alignment_${corner}_ps [format %.1f $worst]
   lappend lines [format "%s: worst alignment %.1f ps (limit %.1f ps)" $corner $worst $alignment_limit]
+
+  # pair by pair with each port's own partition registers, as flat timing pairs them
+  set worst 0.0
+  foreach pipe $pipes {
+    lassign [pipe_port_gap $pipe [dict get $pairs $pipe] $corner] gap top_late pipe_late port
+    set worst [expr {max($worst, $gap)}]
+    lappend lines [format "%s: %s worst pair %.1f ps at %s, top later by up to %.1f ps, partition later by up to %.1f ps" \
+      $corner $pipe $gap $port $top_late $pipe_late]
+  }
+  dict set figures spine_pairs_${corner}_ps [format %.1f $worst]
+  lappend lines [format "%s: worst pair %.1f ps (limit %.1f ps)" $corner $worst $alignment_limit]
 }
 
 set out [open $::env(STAGE_OUT).rpt w]

@@ -3,6 +3,7 @@ source $::env(FLOW_COMMON)/open_corners.tcl
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 source $::env(FLOW_BLOCK)/alignment.tcl
+source $::env(FLOW_BLOCK)/port_alignment.tcl
 
 # The cells that clock a partition and nothing else, from its clock pin back up the tree.
 proc own_clock_cells {pipe} {
@@ -45,15 +46,6 @@ proc flavours {inst} {
   return $found
 }
 
-proc worst_offset {pipe low high} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    set inside [pipe_inside $pipe $corner]
-    set worst [expr {max($worst, abs([dict get $low $corner] - $inside), abs([dict get $high $corner] - $inside))}]
-  }
-  return $worst
-}
-
 # a swap stays only if setup at the slow corner and hold at the fast one get no worse than met
 set setup_floor [expr {min(0.0, [worst_slack -max -corner slow])}]
 set hold_floor [expr {min(0.0, [worst_slack -min -corner fast])}]
@@ -67,16 +59,18 @@ proc timing_holds {} {
 # a flavour moves a half's partitions and column trees together. Setup may give up some margin
 # here, which the threshold repair at the end takes back; hold may not.
 set block [ord::get_db_block]
-set trunk_registers [dict create]
+set port_pairs [dict create]
 foreach pipe $pipes {
-  dict set trunk_registers $pipe [spine_registers $pipe]
+  dict set port_pairs $pipe [spine_port_pairs $pipe]
 }
-proc worst_alignment {} {
+proc worst_alignment {{pipes ""}} {
+  if {$pipes eq ""} {
+    set pipes $::pipes
+  }
   set worst 0.0
-  foreach pipe $::pipes {
+  foreach pipe $pipes {
     foreach corner {slow fast} {
-      lassign [pipe_offsets $pipe [dict get $::trunk_registers $pipe] $corner] pin_arrival insertion low high
-      set worst [expr {max($worst, abs($low), abs($high))}]
+      set worst [expr {max($worst, [lindex [pipe_port_gap $pipe [dict get $::port_pairs $pipe] $corner] 0])}]
     }
   }
   return $worst
@@ -98,16 +92,16 @@ proc flavour_choices {cells} {
   return $choices
 }
 # tries every flavour of a group of cells, keeps the best if timing holds, and returns a report line
-proc balance_cells {name cells} {
+proc balance_cells {name cells {pipes ""}} {
   set original [lmap inst $cells { $inst getMaster }]
-  set before [worst_alignment]
+  set before [worst_alignment $pipes]
   set best $original
   set best_spread $before
   foreach choice [flavour_choices $cells] {
     foreach inst $cells master $choice {
       $inst swapMaster $master
     }
-    set spread [worst_alignment]
+    set spread [worst_alignment $pipes]
     if {$spread < $best_spread - 0.1 && [trunk_timing_holds]} {
       set best $choice
       set best_spread $spread
@@ -116,7 +110,11 @@ proc balance_cells {name cells} {
   foreach inst $cells master $best {
     $inst swapMaster $master
   }
-  format "%s: %d cells, worst alignment %.1f ps before, %.1f ps after" $name [llength $cells] $before $best_spread
+  set changes [lmap inst $cells master $original {
+    expr {$master eq [$inst getMaster] ? [continue] : "[$inst getName] [$master getName] -> [[$inst getMaster] getName]"}
+  }]
+  format "%s: %d cells, worst alignment %.1f ps before, %.1f ps after%s" $name [llength $cells] $before $best_spread \
+    [expr {[llength $changes] ? ": [join $changes {, }]" : ""}]
 }
 set trunk_lines {}
 foreach half {west east} {
@@ -215,59 +213,163 @@ foreach entry $order {
 }
 puts $out "tree buffers: $swapped of [llength $order] take another flavour"
 
-# Each partition's own clock cells take the flavours that bring its registers closest to the top's
-# registers at its spine ports at both corners. A flavour changes neither place nor wiring, so
-# the routed database stays as it is.
-foreach pipe $pipes {
-  set registers [spine_registers $pipe]
-  set low {}
-  set high {}
-  foreach corner {slow fast} {
-    set times [lmap pin $registers { rising_arrival $pin $corner }]
-    dict set low $corner [tcl::mathfunc::min {*}$times]
-    dict set high $corner [tcl::mathfunc::max {*}$times]
-  }
-  set cells [own_clock_cells $pipe]
-  set choices {{}}
-  foreach inst $cells {
-    set grown {}
-    foreach choice $choices {
-      foreach master [flavours $inst] {
-        lappend grown [concat $choice [list $master]]
+# The pads below each column's root, and then each partition's own clock cells, take the flavours
+# that bring the pairs at the spine ports closest together at both corners. A pad moves the top's
+# registers of its column against both partitions there, and a partition's own cells move it alone.
+# A flavour changes neither place nor wiring, so the routed database stays as it is.
+proc register_column {pin} {
+  set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    set choices $grown
-  }
-  set before [worst_offset $pipe $low $high]
-  set original [lmap inst $cells { $inst getMaster }]
-  set best $original
-  set best_worst $before
-  foreach choice $choices {
-    foreach inst $cells master $choice {
-      $inst swapMaster $master
+    if {$driver eq ""} break
+    if {[regexp {^clock_column_(\d+)} [$driver getName] -> column]} {
+      return $column
     }
-    set worst [worst_offset $pipe $low $high]
-    if {$worst < $best_worst - 0.1} {
-      set best $choice
-      set best_worst $worst
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+set column_pipes [dict create]
+foreach pipe $pipes {
+  foreach {port clock_pins} [dict get $port_pairs $pipe] {
+    foreach clock_pin $clock_pins {
+      set column [register_column $clock_pin]
+      if {$column ne "" && ([dict exists $column_pipes $column] == 0 || $pipe ni [dict get $column_pipes $column])} {
+        dict lappend column_pipes $column $pipe
+      }
     }
   }
-  foreach inst $cells master $best {
-    $inst swapMaster $master
+}
+foreach column [lsort -integer [dict keys $column_pipes]] {
+  set pads [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clock_column_${column}_pad* [$inst getName]] ? $inst : [continue]}
+  }]]
+  foreach pad $pads {
+    set line [balance_cells [$pad getName] [list $pad] [dict get $column_pipes $column]]
+    puts $out $line
+    puts "trim: $line"
   }
-  if {![timing_holds]} {
-    foreach inst $cells master $original {
-      $inst swapMaster $master
-    }
-    set best_worst $before
-  }
-  set changes [lmap inst $cells master $original {
-    expr {[$master getName] eq [[$inst getMaster] getName] ? [continue] : "[$inst getName] [$master getName] -> [[$inst getMaster] getName]"}
-  }]
-  set line [format "%s: %d own clock cells, worst offset %.1f ps before, %.1f ps after%s" $pipe [llength $cells] \
-    $before $best_worst [expr {[llength $changes] ? ": [join $changes {, }]" : ""}]]
+}
+foreach pipe $pipes {
+  set line [balance_cells "$pipe own clock cells" [own_clock_cells $pipe] [list $pipe]]
   puts $out $line
   puts "trim: $line"
+}
+# Then the worst pair is taken in hand, again and again: the buffers that clock its top registers
+# and the partition's own cells try their other flavours, and the one that lowers that pair most
+# without raising the worst over every partition and both corners is kept. A leaf buffer moves its
+# own registers alone, finer than a pad or a partition's driver.
+set register_pipes [dict create]
+foreach pipe $pipes {
+  foreach {port clock_pins} [dict get $port_pairs $pipe] {
+    foreach clock_pin $clock_pins {
+      set name [get_full_name $clock_pin]
+      if {![dict exists $register_pipes $name] || $pipe ni [dict get $register_pipes $name]} {
+        dict lappend register_pipes $name $pipe
+      }
+    }
+  }
+}
+proc pipe_gaps {pipes} {
+  set gaps [dict create]
+  foreach pipe $pipes {
+    foreach corner {slow fast} {
+      dict set gaps $pipe $corner [pipe_port_gap $pipe [dict get $::port_pairs $pipe] $corner]
+    }
+  }
+  return $gaps
+}
+proc gaps_worst {gaps} {
+  set worst {0.0 "" ""}
+  dict for {pipe corners} $gaps {
+    dict for {corner gap} $corners {
+      if {[lindex $gap 0] > [lindex $worst 0]} {
+        set worst [list [lindex $gap 0] $pipe $corner]
+      }
+    }
+  }
+  return $worst
+}
+# the clock buffer that drives a register's clock pin, and the partitions paired with its registers
+proc leaf_buffer {clock_pin} {
+  set net [[[ord::get_db_block] findITerm [get_full_name $clock_pin]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc leaf_pipes {buffer} {
+  set found {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[dict exists $::register_pipes $name]} {
+      foreach pipe [dict get $::register_pipes $name] {
+        if {$pipe ni $found} {
+          lappend found $pipe
+        }
+      }
+    }
+  }
+  return $found
+}
+set gaps [pipe_gaps $pipes]
+set descent_before [lindex [gaps_worst $gaps] 0]
+set descent_swaps {}
+for {set round 0} {$round < 40} {incr round} {
+  lassign [gaps_worst $gaps] worst pipe corner
+  set port [lindex [dict get $gaps $pipe $corner] 3]
+  set candidates [lmap inst [own_clock_cells $pipe] { list $inst [list $pipe] }]
+  foreach clock_pin [dict get [dict get $port_pairs $pipe] $port] {
+    set buffer [leaf_buffer $clock_pin]
+    if {$buffer ne "" && [lsearch -index 0 $candidates $buffer] < 0} {
+      lappend candidates [list $buffer [leaf_pipes $buffer]]
+    }
+  }
+  set best ""
+  set best_gap [expr {$worst - 0.1}]
+  foreach candidate $candidates {
+    lassign $candidate inst affected
+    set original [$inst getMaster]
+    foreach master [flavours $inst] {
+      if {$master eq $original} continue
+      $inst swapMaster $master
+      set trial [dict merge $gaps [pipe_gaps $affected]]
+      set trial_gap [lindex [dict get $trial $pipe $corner] 0]
+      if {$trial_gap < $best_gap && [lindex [gaps_worst $trial] 0] <= $worst && [trunk_timing_holds]} {
+        set best [list $inst $master $affected]
+        set best_gap $trial_gap
+      }
+    }
+    $inst swapMaster $original
+  }
+  if {$best eq ""} break
+  lassign $best inst master affected
+  lappend descent_swaps "[$inst getName] [[$inst getMaster] getName] -> [$master getName]"
+  $inst swapMaster $master
+  set gaps [dict merge $gaps [pipe_gaps $affected]]
+}
+set line [format "worst pair: %.1f ps before, %.1f ps after %d swaps%s" $descent_before [lindex [gaps_worst $gaps] 0] \
+  [llength $descent_swaps] [expr {[llength $descent_swaps] ? ": [join $descent_swaps {, }]" : ""}]]
+puts $out $line
+puts "trim: $line"
+
+foreach corner {slow fast} {
+  foreach pipe $pipes {
+    lassign [pipe_port_gap $pipe [dict get $port_pairs $pipe] $corner] worst top_late pipe_late port
+    set line [format "%s %s: worst pair %.1f ps at %s, top later by up to %.1f ps, partition later by up to %.1f ps" \
+      $corner $pipe $worst $port $top_late $pipe_late]
+    puts $out $line
+    puts "trim: $line"
+  }
 }
 
 # Setup that the router's wires left short at the slow corner is closed by threshold flavours
