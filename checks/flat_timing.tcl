@@ -103,6 +103,8 @@ if {$mode eq "func"} {
   set worst_port ""
   set ports 0
   foreach pipe $pipes {
+    set pipe_worst 0.0
+    set pipe_port ""
     foreach pin [get_pins $pipe/*] {
       set port [get_property $pin lib_pin_name]
       if {[regexp {^(core_clk|desc_|res_|scan_|test_mode)} $port]} continue
@@ -126,7 +128,12 @@ if {$mode eq "func"} {
         set worst $gap
         set worst_port [get_full_name $pin]
       }
+      if {$gap > $pipe_worst} {
+        set pipe_worst $gap
+        set pipe_port $port
+      }
     }
+    lappend lines [format "%s %s: %s worst pair %.1f ps at %s" $mode $corner $pipe $pipe_worst $pipe_port]
   }
   dict set figures spine_ports $ports
   dict set figures spine_alignment_ps [format %.1f $worst]
