@@ -52,4 +52,8 @@ Run                                              Stage     WNS (ns) TNS (ns) Hol
 `ovl_top release 2.1 trim <release_2.1.rst>`_    trim      +0.055   0.000    +0.014    0        0   5,875
 `ovl_pipe release 2.1 <release_2.1.rst>`_        sign-off  +0.031   0.000    +0.009    0        0   3,205
 `ovl_top release 2.1 <release_2.1.rst>`_         sign-off  +0.063   0.000    +0.013    0        0   5,875
+`ovl_top release 2.2 route <release_2.2.rst>`_   routed    +0.013   0.000    +0.015    0        0   5,887
+`ovl_top release 2.2 trim <release_2.2.rst>`_    trim      +0.067   0.000    +0.014    0        0   5,887
+`ovl_pipe release 2.2 <release_2.2.rst>`_        sign-off  +0.031   0.000    +0.009    0        0   3,205
+`ovl_top release 2.2 <release_2.2.rst>`_         sign-off  +0.077   0.000    +0.014    0        0   5,887
 ================================================ ========= ======== ======== ========= ======== === ===============
