@@ -133,7 +133,8 @@ propagated clocks. The figures are worst and total negative slack for setup and 
 In ``func`` the session also measures, for every spine port of every partition (all ports but the
 clock, descriptor, result, scan and ``test_mode``), the clock arrival at each register on both sides
 of the port. The port's alignment is the largest difference between a register on one side and one
-on the other. It also reports the mean insertion delay and skew of the top's ``core_clk``
+on the other. The log gives the worst port of each partition as well as the worst overall. It also
+reports the mean insertion delay and skew of the top's ``core_clk``
 registers, and of each partition's registers counted from its clock pin. The flat check fails on
 negative slack in any session. The alignment check (``make checks-alignment``) reads the figures of
 the two ``func`` sessions and fails on an alignment over 15 ps, or on a missing session. The two are

@@ -7,15 +7,15 @@ changes the architecture gets the same review. Rows R1 to R19 come from the revi
 plan, rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the
 designed clock structure of the top and the placement of the clamps, rows R20 to R23 from the review
 of the plan for release 2.0, rows U1 and U2 from the review of release 1.1 as a new user builds it,
-rows V1 to V3 from the work on release 2.0, and rows W1 to W5 from the work on release 2.1. Sections
-named in the fix column are those of the Novarupta-OVL specification unless the Novarupta-OVL
-interface is named. Bench runs are those of the specification (Verification), and run records are
-named by their titles. A row is closed when its run passes.
+rows V1 to V3 from the work on release 2.0, rows W1 to W5 from the work on release 2.1, and rows W6
+and W7 from the work on release 2.2. Sections named in the fix column are those of the Novarupta-OVL
+specification unless the Novarupta-OVL interface is named. Bench runs are those of the specification
+(Verification), and run records are named by their titles. A row is closed when its run passes.
 
 The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
-partition's and the top's whole sign-off pass on the release 2.1 build. The scan shift, unknown,
-off-state and flat timing checks pass, and the spine alignment check fails at 17.2 ps (SS) and
-14.7 ps (FF) pair by pair (Novarupta-OVL design checks), so the rows that rest on it are still
+partition's and the top's whole sign-off pass on the release 2.2 build. The scan shift, unknown,
+off-state and flat timing checks pass, and the spine alignment check fails at 15.6 ps (SS) and
+16.4 ps (FF) pair by pair (Novarupta-OVL design checks), so the rows that rest on it are still
 open.
 
 .. list-table::
@@ -383,3 +383,22 @@ open.
        results, Broadcast messages, Table rows, Clocks and resets, Memory BIST, Outcomes where
        requests meet, Pipe service and the broadcast mask).
      - documents only
+   * - W6
+     - serious
+     - Pipes 4 to 7 whose restore sweep a BIST of pipes 0 to 3 had cut joined the mask directly with
+       pipe 0 when it came back with empty tables, and kept the rows that the sweep had copied; pipes
+       1 to 3 that stayed in the mask while pipe 0 alone was tested kept every row. Those rows could
+       still hit in those pipes alone.
+     - A pipe joins directly only while no row has been written to it since its last clear, and a
+       pipe still in the mask with rows written leaves it when pipe 0 joins and returns through a
+       sweep (Novarupta-OVL interface, Pipe service and the broadcast mask).
+     - bench run rejoin, which fails on the design before the change in both new cases
+   * - W7
+     - moderate
+     - The top's clock steps judged the spine alignment against each partition's mean latency and
+       read the fast corner at the slow corner's clock slew, so the layout's own figure stood up to
+       5 ps better than flat timing pair by pair, and release 2.1 left 17.2 ps at SS.
+     - The partition's view carries each spine port's register latencies, the top pairs them port
+       by port at each corner's slew, and the trim also takes flavours for column pads and leaf
+       buffers; 15.6 ps (SS) and 16.4 ps (FF), the 15 ps still missed and listed.
+     - record "Release 2.2"; ``checks-alignment``

@@ -238,8 +238,9 @@ behind clock gates) coarsely against the free ones, so after the tree every cloc
 these registers and the clock pin takes the threshold flavour that makes their spread smallest at
 SS and FF together. The choice is made on the placement's estimate and again on the routed wires
 before the last repair, since flavours share footprints. It brings the spread from 25 to 31 ps
-down to 14.1 ps at SS and 15.3 ps at FF. Their mean clock latency at each corner is written beside the
-partition's timing view of that corner, from the same session, and the top reads it there. Every
+down to 14.1 ps at SS and 15.3 ps at FF. Their mean clock latency at each corner, and the lowest and
+highest latency behind each spine port, are written beside the partition's timing view of that
+corner, from the same session, and the top reads them there. Every
 column's register tree is then padded between its root and the tree, with BUFx6f buffers, until the
 top's registers in it at spine ports are on average as late as the partition registers at the other
 end of those ports at SS. The pads then take the LVT or SLVT flavour, and the one next to the root
@@ -251,8 +252,12 @@ The registers on the two sides of each spine port must be within 15 ps of each o
 corner. Port budgets at both levels count from the mean clock arrival at the registers of that
 level, so the top's clock delay to a partition is inside the budget only if this rule holds. Sign-off
 of each level alone cannot see it, so flat timing across the hierarchy at SS and FF checks it pair by
-pair, and the flow reports it after the tree and after routing against each partition's mean latency
-at its spine ports.
+pair, and the flow reports it after the tree and after routing the same way, port by port against
+the latencies written beside the partition's views, at each corner's own clock slew at the pin. On
+the routed wires the trim takes threshold flavours, by that figure, for the trunk's halves and taps,
+the column pads, each partition's buffer or gate and, round by round, the leaf buffers that clock
+the top's registers of the worst pair. A flavour moves a leaf buffer by 5 to 10 ps at SS, which
+bounds what the trim can do.
 
 The trunk is routed alone before any signal net, then held as special metal, with obstructions on
 the next track beside each run of 5 um or more, while every other net is routed, and its own wires
@@ -801,11 +806,10 @@ whole sign-off", SRAM power). Logic power comes from the activity of the workloa
 rest on the estimates above, not on characterized macros.
 
 Sign-off computes the static drop at the workload's activity, with each partition at the 46.05 mW
-of its own run. On the release 2.1 layout the top's grid drops 1.54% on VDD and 1.89% on VSS (both
-at x 244 um, y 188 um, in the spine at the east side of the keep-out, beside a column clock buffer)
-and 1.58% on VDD_SW (at ``u_pipe6``), against its 2.0%, and the partition's 0.198% on VDD and 0.155%
-on VSS, against its 0.4% (record "Release 2.1"). The top draws 383.97 mW at the workload, 368.4 mW
-of it in the partitions.
+of its own run. On the release 2.2 layout the top's grid drops 1.31% on VDD (at ``u_pipe3``), 1.58%
+on VDD_SW (at ``u_pipe6``) and 1.49% on VSS (at ``u_pipe1``), each at a partition's supply pins,
+against its 2.0%, and the partition's 0.198% on VDD and 0.155% on VSS, against its 0.4% (record
+"Release 2.2"). The top draws 384.22 mW at the workload, 368.4 mW of it in the partitions.
 
 Budgets
 -------
@@ -890,7 +894,9 @@ power-good time-out, added after release 1.0, brings the top to 28,323 cells syn
 registers among them) against the partition abstract of release 1.0, and to 28,536 against that of
 release 2.0. Release 2.1 (commit 268ce80), with configuration writes that need pipe 0 in the mask,
 synthesizes the top to 28,257 cells and ends with 21,899 cells in the partition and 41,409 at the
-top, of which 336 and 552 are spare cells; the tables below are those of release 1.0. The placed
+top, of which 336 and 552 are spare cells. Release 2.2 (commit 2c4eb5b) synthesizes the top to
+28,232 cells and ends with 41,131 there, of which 552 are spare; the tables below are those of
+release 1.0. The placed
 netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
 34,456 at the top. The tables are printed by ``scripts/unit_cells.py`` with::
 
@@ -1185,7 +1191,9 @@ before the ECO took the form above (its own record and commit, 3aab93a). Its scr
 ``eco/release_1.1``, outside the build. Release 2.1 took the next change, to configuration writes,
 by a new layout of both levels: the register block's 560 configuration flops take their data from
 the command register instead of the bus, which in metal alone would rewire every one of their
-inputs.
+inputs. Release 2.2 took the change to the service mask the same way, with a new layout of the top
+alone and the partition rebuilt unchanged, since the trim of the top's clock for the spine alignment
+changed in the same round.
 
 Verification
 ------------
