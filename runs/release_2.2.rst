@@ -110,8 +110,8 @@ What was built
 A fresh clone of the repository at commit 2c4eb5b, with ``build/`` a link to an empty folder, ran
 ``make -j3 all`` (22:17 to 22:27: both levels from synthesis to GDS, views, the top's bump sources,
 power intent check and pictures). Its final DEFs and netlists equal, by SHA-256, those of the
-development build from which the views and figures were committed. Later commits change documents,
-records and the flat check's log lines only. Every layout stage ran at four threads.
+development build from which the views and figures were committed. Later commits change documents
+and records only. Every layout stage ran at four threads.
 
 Runs
 ----
