@@ -59,6 +59,10 @@ module ovl_service_mask
   logic             master_empty;
   logic             config_untouched;
   logic [PIPES-1:0] filled;
+  logic [PIPES-1:0] written;
+  logic [PIPES-1:0] going;
+  logic             master_waits;
+  logic             writes_quiet;
   logic [PIPES-1:0] stale;
 
   // port register
@@ -101,12 +105,22 @@ module ovl_service_mask
   // no configuration write since reset), also in the cycle that pipe 0 joins; otherwise it waits
   // for a restore sweep. Pipe 0 joins with empty tables, so a pipe that stayed in the mask with
   // tables written leaves it then and returns through a sweep.
-  assign master_joins = eligible[0] && !mask[0];
-  assign stale = master_joins ? (mask & filled & ~PIPES'(1)) : '0;
+  assign written = filled | written_pipes;
+  assign master_waits = eligible[0] && !mask[0];
+
+  // Out of the mask a pipe gets no message, so a pipe that must leave is taken out of service
+  // first. The service request leaves out this cycle's writes, which follow it through the
+  // broadcast arbiter.
+  assign going = master_waits ? (mask & filled & ~PIPES'(1)) : '0;
+  assign master_joins = master_waits && (mask & written & serving & ~PIPES'(1)) == '0;
+  assign stale = master_joins ? (mask & written & ~PIPES'(1)) : '0;
+
+  // a write sent in this cycle misses the pipes that join in it
+  assign writes_quiet = !table_written && !config_written;
   assign direct = (master_joins ? PIPES'(1) : '0)
-                | (((master_joins || (mask[0] && master_empty)) && config_untouched) ? (eligible & ~mask & ~filled) : '0);
+                | (((master_joins || (mask[0] && master_empty)) && config_untouched && writes_quiet) ? (eligible & ~mask & ~filled) : '0);
   assign direct_join = direct != '0;
-  assign join_wait = mask[0] ? (eligible & ~mask & ~PIPES'(1) & ((master_empty && config_untouched) ? filled : '1)) : '0;
+  assign join_wait = mask[0] ? (eligible & ~mask & ~PIPES'(1) & ((master_empty && config_untouched && writes_quiet) ? filled : '1)) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,7 +178,7 @@ module ovl_service_mask
   end
 
   // service messages follow the SERVICE bits, and a leaving pipe gets one OP_OUT_OF_SERVICE
-  assign want = service_req & ~restoring & ~leaving;
+  assign want = service_req & ~restoring & ~leaving & ~going;
   assign need_in = mask & want & ~serving;
   assign need_out = mask & ((leaving & ~leave_sent) | (~leaving & serving & ~want));
   assign need = need_in | need_out;
