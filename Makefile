@@ -248,11 +248,12 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP_TCL) flow/common/clock_tree.tcl flow/
 	@$(call top_stage,flow/common/clock_tree.tcl,$<,$(TOP)/5_cts)
 
 # partition registers against the top's registers at the spine ports, after the tree and once routed
-$(TOP)/5_cts.alignment.rpt: $(TOP)/5_cts.odb $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_alignment.tcl flow/ovl_top/alignment.tcl
+$(TOP)/5_cts.alignment.rpt: $(TOP)/5_cts.odb $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_alignment.tcl flow/ovl_top/alignment.tcl \
+    flow/ovl_top/port_alignment.tcl
 	@echo "ovl_top: clock alignment after the tree"
 	@$(call top_stage,flow/ovl_top/clock_alignment.tcl,$<,$(TOP)/5_cts.alignment)
 $(TOP)/8_trim.alignment.rpt: $(TOP)/8_trim.odb $(TOP)/7_route.spef $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_alignment.tcl \
-    flow/ovl_top/alignment.tcl
+    flow/ovl_top/alignment.tcl flow/ovl_top/port_alignment.tcl
 	@echo "ovl_top: clock alignment on extracted wires"
 	@SPEF=$(TOP)/7_route.spef \
 	  $(call top_stage,flow/ovl_top/clock_alignment.tcl,$<,$(TOP)/8_trim.alignment)
@@ -287,7 +288,7 @@ $(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP_TCL) flow/ovl_top/detail_route.tcl fl
 # corners, read port by port from the partition's table; flavours share footprints, so the routing
 # stands.
 $(TOP)/8_trim.odb: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_TCL) $(TOP_PORTS) flow/ovl_top/clock_trim.tcl flow/ovl_top/alignment.tcl \
-  flow/ovl_top/port_paths.tcl
+  flow/ovl_top/port_alignment.tcl flow/ovl_top/port_paths.tcl
 	@echo "ovl_top: flow/ovl_top/clock_trim.tcl"
 	@SPEF=$(TOP)/7_route.spef $(call top_stage,flow/ovl_top/clock_trim.tcl,$<,$(TOP)/8_trim)
 

@@ -324,38 +324,117 @@ proc leaf_pipes {buffer} {
 set gaps [pipe_gaps $pipes]
 set descent_before [lindex [gaps_worst $gaps] 0]
 set descent_swaps {}
-for {set round 0} {$round < 40} {incr round} {
-  lassign [gaps_worst $gaps] worst pipe corner
-  set port [lindex [dict get $gaps $pipe $corner] 3]
-  set candidates [lmap inst [own_clock_cells $pipe] { list $inst [list $pipe] }]
-  foreach clock_pin [dict get [dict get $port_pairs $pipe] $port] {
-    set buffer [leaf_buffer $clock_pin]
-    if {$buffer ne "" && [lsearch -index 0 $candidates $buffer] < 0} {
-      lappend candidates [list $buffer [leaf_pipes $buffer]]
+
+# Every leaf buffer of the registers at the spine ports, for the balance pass below.
+set leaf_buffers {}
+foreach name [dict keys $register_pipes] {
+  set buffer [leaf_buffer [get_pins $name]]
+  if {$buffer ne "" && [lsearch -exact $leaf_buffers $buffer] < 0} {
+    lappend leaf_buffers $buffer
+  }
+}
+proc gaps_spread {gaps} {
+  set total 0.0
+  dict for {pipe corners} $gaps {
+    dict for {corner gap} $corners {
+      set total [expr {$total + [lindex $gap 4]}]
     }
   }
-  set best ""
-  set best_gap [expr {$worst - 0.1}]
-  foreach candidate $candidates {
-    lassign $candidate inst affected
-    set original [$inst getMaster]
-    foreach master [flavours $inst] {
-      if {$master eq $original} continue
-      $inst swapMaster $master
-      set trial [dict merge $gaps [pipe_gaps $affected]]
-      set trial_gap [lindex [dict get $trial $pipe $corner] 0]
-      if {$trial_gap < $best_gap && [lindex [gaps_worst $trial] 0] <= $worst && [trunk_timing_holds]} {
-        set best [list $inst $master $affected]
-        set best_gap $trial_gap
+  return $total
+}
+
+# The descent stops where each flavour of the worst pair's buffers overshoots. The balance pass
+# then tries each leaf buffer at the spine ports and keeps a flavour that narrows the ports'
+# spread without raising the worst pair, which gives the next descent other pairs to work from.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set pass_swaps [llength $descent_swaps]
+  for {set round 0} {$round < 40} {incr round} {
+    lassign [gaps_worst $gaps] worst pipe corner
+    set port [lindex [dict get $gaps $pipe $corner] 3]
+    set candidates [lmap inst [own_clock_cells $pipe] { list $inst [list $pipe] }]
+    foreach clock_pin [dict get [dict get $port_pairs $pipe] $port] {
+      set buffer [leaf_buffer $clock_pin]
+      if {$buffer ne "" && [lsearch -index 0 $candidates $buffer] < 0} {
+        lappend candidates [list $buffer [leaf_pipes $buffer]]
       }
     }
-    $inst swapMaster $original
+    set moves {}
+    foreach candidate $candidates {
+      lassign $candidate inst affected
+      foreach master [flavours $inst] {
+        if {$master ne [$inst getMaster]} {
+          lappend moves [list $inst $master $affected]
+        }
+      }
+    }
+
+    # One flavour moves a leaf buffer by 5 to 10 ps at SS, past the pair, and by less at FF. Two
+    # swaps together can move the pair at one corner and hold it at the other, so pairs of swaps on
+    # different cells are tried after the single ones.
+    set trials [lmap move $moves { list $move }]
+    for {set first 0} {$first < [llength $moves]} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < [llength $moves]} {incr second} {
+        if {[lindex $moves $first 0] ne [lindex $moves $second 0]} {
+          lappend trials [list [lindex $moves $first] [lindex $moves $second]]
+        }
+      }
+    }
+    set best ""
+    set best_gap [expr {$worst - 0.1}]
+    foreach trial $trials {
+      set originals {}
+      set affected {}
+      foreach move $trial {
+        lassign $move inst master pipes_moved
+        lappend originals [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+        set affected [lsort -unique [concat $affected $pipes_moved]]
+      }
+      set trial_gaps [dict merge $gaps [pipe_gaps $affected]]
+      set trial_gap [lindex [dict get $trial_gaps $pipe $corner] 0]
+      if {$trial_gap < $best_gap && [lindex [gaps_worst $trial_gaps] 0] <= $worst && [trunk_timing_holds]} {
+        set best [list $trial $affected]
+        set best_gap $trial_gap
+      }
+      foreach original [lreverse $originals] {
+        lassign $original inst master
+        $inst swapMaster $master
+      }
+    }
+    if {$best eq ""} break
+    lassign $best trial affected
+    foreach move $trial {
+      lassign $move inst master
+      lappend descent_swaps "[$inst getName] [[$inst getMaster] getName] -> [$master getName]"
+      $inst swapMaster $master
+    }
+    set gaps [dict merge $gaps [pipe_gaps $affected]]
   }
-  if {$best eq ""} break
-  lassign $best inst master affected
-  lappend descent_swaps "[$inst getName] [[$inst getMaster] getName] -> [$master getName]"
-  $inst swapMaster $master
-  set gaps [dict merge $gaps [pipe_gaps $affected]]
+
+  set worst [lindex [gaps_worst $gaps] 0]
+  foreach buffer $leaf_buffers {
+    set affected [leaf_pipes $buffer]
+    set original [$buffer getMaster]
+    set best ""
+    set best_spread [expr {[gaps_spread $gaps] - 1.0}]
+    foreach master [flavours $buffer] {
+      if {$master eq $original} continue
+      $buffer swapMaster $master
+      set trial_gaps [dict merge $gaps [pipe_gaps $affected]]
+      set trial_spread [gaps_spread $trial_gaps]
+      if {$trial_spread < $best_spread && [lindex [gaps_worst $trial_gaps] 0] <= $worst && [trunk_timing_holds]} {
+        set best $master
+        set best_spread $trial_spread
+      }
+    }
+    $buffer swapMaster $original
+    if {$best ne ""} {
+      lappend descent_swaps "[$buffer getName] [$original getName] -> [$best getName]"
+      $buffer swapMaster $best
+      set gaps [dict merge $gaps [pipe_gaps $affected]]
+    }
+  }
+  if {[llength $descent_swaps] == $pass_swaps} break
 }
 set line [format "worst pair: %.1f ps before, %.1f ps after %d swaps%s" $descent_before [lindex [gaps_worst $gaps] 0] \
   [llength $descent_swaps] [expr {[llength $descent_swaps] ? ": [join $descent_swaps {, }]" : ""}]]

@@ -47,8 +47,9 @@ proc spine_port_pairs {pipe} {
   return $pairs
 }
 
-# The worst pair of a partition at a corner: {worst gap, top later by, partition later by, port}.
-# The two signed figures are the largest of each kind over its ports.
+# The worst pair of a partition at a corner: {worst gap, top later by, partition later by, port,
+# spread}. The two signed figures are the largest of each kind over its ports. The spread adds the
+# square of each port's gap beyond 10 ps, so that it falls as any wide port narrows.
 proc pipe_port_gap {pipe pairs corner} {
   set clock_pin [get_pins $pipe/core_clk]
   set pin_arrival [rising_arrival $clock_pin $corner]
@@ -61,6 +62,7 @@ proc pipe_port_gap {pipe pairs corner} {
   set pipe_late -1e9
   set worst -1e9
   set worst_port ""
+  set spread 0.0
   foreach {port clock_pins} $pairs {
     if {![dict exists $latencies $port]} {
       error "the partition's port latencies leave out $port"
@@ -78,12 +80,13 @@ proc pipe_port_gap {pipe pairs corner} {
     set early [expr {($shift + $high) - [tcl::mathfunc::min {*}$times]}]
     set top_late [expr {max($top_late, $late)}]
     set pipe_late [expr {max($pipe_late, $early)}]
+    set spread [expr {$spread + max(0.0, max($late, $early) - 10.0) ** 2}]
     if {max($late, $early) > $worst} {
       set worst [expr {max($late, $early)}]
       set worst_port $port
     }
   }
-  list $worst $top_late $pipe_late $worst_port
+  list $worst $top_late $pipe_late $worst_port $spread
 }
 
 # the clock slew at the partition's pin when its view was written
