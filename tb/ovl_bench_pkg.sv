@@ -50,6 +50,16 @@ package ovl_bench_pkg;
   localparam bit [31:0] CASE_VALID = 32'h0000_0004;
   localparam bit [31:0] CASE_PORT = 32'd1234;
   localparam bit [23:0] CASE_VNI = 24'h00abcd;
+  // a write aimed at the direct join of pipes 4 to 7. They join about JOIN_AFTER_GOOD cycles after the
+  // sequencer sees power good, and a write is broadcast about WRITE_LEAD cycles after its transfer
+  // starts. With these figures the write meets the join at offset 0, so the steps start one before it.
+  localparam int JOIN_AFTER_GOOD = 283;
+  localparam int WRITE_LEAD = 18;
+  localparam int JOIN_GOOD_GAP = 24;
+  localparam int CONFIG_JOIN_FIRST = -1;
+  localparam int TABLE_JOIN_FIRST = -1;
+  localparam int JOIN_STEPS = 12;
+  localparam bit [31:0] JOIN_VTEP = 32'h0a0a_0a0a;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_ERRORS = 25;
 
@@ -96,6 +106,20 @@ package ovl_bench_pkg;
     bit hit;
     bit [31:0] vtep;
   } record_t;
+
+  // what became of a descriptor, for a case that logs one pipe
+  typedef struct {
+    int pipe;
+    longint sample;
+    bit accepted;
+  } outcome_t;
+
+  // a result that disagreed with the model while a case tallied them
+  typedef struct {
+    int pipe;
+    longint sample;
+    bit [63:0] result;
+  } tallied_t;
 
   localparam int TRAFFIC_HOSTS = 0;
   localparam int TRAFFIC_LEARN = 1;
@@ -167,6 +191,16 @@ package ovl_bench_pkg;
     bit [255:0] directed_desc [$];
     bit [4:0] directed_miss [$];
     record_t answered [$];
+
+    // results that disagree with the model, counted instead of failed while a case tallies them
+    bit tally_mismatches;
+    int unsigned mismatches [PIPES];
+    tallied_t tallied [$];
+    bit [PIPES-1:0] log_outcomes;
+    outcome_t outcomes [$];
+
+    // hclk period as measured when a write is aimed at a core cycle
+    longint hclk_period_ps;
 
     // learn requests seen this cycle
     key_t learn_keys [$];
@@ -392,6 +426,13 @@ package ovl_bench_pkg;
       end
       last_resolved_sample[p] = entry.sample;
       last_resolved_accepted[p] = accepted;
+      if (log_outcomes[p]) begin
+        outcome_t o;
+        o.pipe = p;
+        o.sample = entry.sample;
+        o.accepted = accepted;
+        outcomes.push_back(o);
+      end
     endfunction
 
     function void monitor_results();
@@ -526,6 +567,15 @@ package ovl_bench_pkg;
       if (combos > 1 || answers_seen > 1)
         tolerant_results++;
 
+      if (!matched && tally_mismatches) begin
+        tallied_t t;
+        t.pipe = p;
+        t.sample = entry.sample;
+        t.result = result;
+        tallied.push_back(t);
+        mismatches[p]++;
+        return;
+      end
       if (!matched) begin
         fail($sformatf("pipe %0d result %h, expected %h (sample %0d; dip %h port %0d vni %h dmac %h smac %h sip %h hash %h)",
                        p, result, first_expected, entry.sample, desc[D_DIP_LO +: 32], desc[D_PORT_LO +: 16],
@@ -3898,23 +3948,29 @@ package ovl_bench_pkg;
       directed_miss.push_back(miss);
     endfunction
 
-    // each pipe's recorded results in the order of its directed descriptors
+    // the recorded result of directed descriptor j, each pipe's in the order of its descriptors
+    function int directed_answer(int j);
+      int p = directed_pipe[j];
+      int rank = 0;
+      int found = -1;
+      int seen = 0;
+      for (int k = 0; k < j; k++)
+        if (directed_pipe[k] == p)
+          rank++;
+      foreach (answered[i])
+        if (answered[i].pipe == p) begin
+          if (seen == rank)
+            found = i;
+          seen++;
+        end
+      return found;
+    endfunction
+
     task check_directed(string label);
       wait_traffic_done();
       foreach (directed_pipe[j]) begin
         int p = directed_pipe[j];
-        int rank = 0;
-        int found = -1;
-        int seen = 0;
-        for (int k = 0; k < j; k++)
-          if (directed_pipe[k] == p)
-            rank++;
-        foreach (answered[i])
-          if (answered[i].pipe == p) begin
-            if (seen == rank)
-              found = i;
-            seen++;
-          end
+        int found = directed_answer(j);
         if (found < 0)
           fail($sformatf("%s: pipe %0d gave no result for dip %h port %0d vni %h", label, p,
                          directed_desc[j][D_DIP_LO +: 32], directed_desc[j][D_PORT_LO +: 16],
@@ -3925,6 +3981,38 @@ package ovl_bench_pkg;
                          directed_desc[j][D_PORT_LO +: 16], directed_desc[j][D_VNI_LO +: 24], directed_miss[j]));
       end
       note($sformatf("%s: %0d directed results checked", label, directed_pipe.size()));
+      directed_pipe.delete();
+      directed_desc.delete();
+      directed_miss.delete();
+      answered.delete();
+    endtask
+
+    // the directed results and the tallied model mismatches as one line, pipe by pipe, so that a
+    // stale pipe fails its case once
+    task directed_outcome(output bit [7:0] wrong, output string text);
+      wait_traffic_done();
+      wrong = '0;
+      text = "";
+      foreach (directed_pipe[j]) begin
+        int p = directed_pipe[j];
+        int found = directed_answer(j);
+        if (found < 0) begin
+          wrong[p] = 1;
+          text = {text, $sformatf(" pipe %0d no result,", p)};
+        end else if (answered[found].result[R_MISS_LO +: 5] != directed_miss[j]) begin
+          wrong[p] = 1;
+          text = {text, $sformatf(" pipe %0d miss %0d for %0d,", p, answered[found].result[R_MISS_LO +: 5],
+                                  directed_miss[j])};
+        end
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        if (mismatches[p] != 0) begin
+          wrong[p] = 1;
+          text = {text, $sformatf(" pipe %0d %0d results against the model,", p, mismatches[p])};
+        end
+        mismatches[p] = 0;
+      end
+      tallied.delete();
       directed_pipe.delete();
       directed_desc.delete();
       directed_miss.delete();
@@ -4445,6 +4533,357 @@ package ovl_bench_pkg;
       check_directed($sformatf("%s, new vnis", label));
     endtask
 
+    // the time in ps; the real is taken apart from the multiply, which Verilator otherwise does on the
+    // time in whole ns
+    function longint now_ps();
+      real now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
+    // an hclk falling edge at or after core cycle first, on which a transfer will start. Its request
+    // crosses to core_clk on an hclk rising edge some whole hclk cycles later, so the edge is taken at
+    // the phase that keeps the first eight rising edges after it farthest from a core rising edge. The
+    // crossing then falls the same number of core cycles after the edge in every step.
+    task plan_write_edge(longint first, output longint edge_ps, output longint edge_cycle);
+      longint falling;
+      longint rising;
+      longint base_ps;
+      longint base_cycle;
+      longint low_ps;
+      longint best_phase = 0;
+      longint best_distance = -1;
+      longint t;
+      int edges = 0;
+      @(negedge vif.hclk);
+      falling = now_ps();
+      @(posedge vif.hclk);
+      rising = now_ps();
+      @(negedge vif.hclk);
+      t = now_ps();
+      hclk_period_ps = t - falling;
+      low_ps = rising - falling;
+      @(negedge vif.core_clk);
+      base_cycle = vif.cycle;
+      base_ps = now_ps() - period_ps / 2;
+      for (longint phase = 0; phase < period_ps; phase++) begin
+        longint nearest = period_ps;
+        for (int k = 0; k < 8; k++) begin
+          longint rest = (phase + low_ps + k * hclk_period_ps) % period_ps;
+          if (rest < nearest)
+            nearest = rest;
+          if (period_ps - rest < nearest)
+            nearest = period_ps - rest;
+        end
+        if (nearest > best_distance) begin
+          best_distance = nearest;
+          best_phase = phase;
+        end
+      end
+      forever begin
+        longint phase = (t - base_ps) % period_ps;
+        longint apart = (phase - best_phase + period_ps) % period_ps;
+        edge_cycle = base_cycle + (t - base_ps) / period_ps;
+        if (edge_cycle >= first && (apart <= 12 || apart >= period_ps - 12))
+          break;
+        t += hclk_period_ps;
+        edges++;
+        if (edges > 4000) begin
+          fail($sformatf("no hclk edge within 12 ps of phase %0d ps", best_phase));
+          break;
+        end
+      end
+      edge_ps = t;
+    endtask
+
+    // returns between the hclk falling edge before edge_ps and edge_ps, so that a transfer begun now
+    // starts on edge_ps
+    task wait_write_edge(longint edge_ps);
+      while (now_ps() < edge_ps - hclk_period_ps)
+        @(negedge vif.hclk);
+      if (now_ps() != edge_ps - hclk_period_ps)
+        fail($sformatf("hclk edge at %0d ps missed", edge_ps));
+      #0.5;
+    endtask
+
+    // one step: after core_rst_n, a configuration write (or a table write) starts on a chosen hclk edge,
+    // and power good is placed so that pipes 4 to 7 become ready offset cycles later than the write is
+    // estimated to reach the broadcast bus; swept tells whether they came back through a restore sweep
+    task write_at_join_step(bit table_case, int offset, output bit swept, output bit passed);
+      bit [31:0] value;
+      bit [7:0] wrong;
+      string text;
+      row_t row = vni_row(1, vnis[0], vni_bds[0]);
+      int index = vni_index(0, vnis[0]);
+      longint edge_ps;
+      longint edge_cycle;
+      longint good_cycle;
+      longint seen;
+      int polls = 0;
+      string kind = table_case ? "table write" : "configuration write";
+      string label = $sformatf("%s at the join, offset %0d", kind, offset);
+      swept = 0;
+      passed = 0;
+      core_reset_alone();
+      good_drive_cycle = NEVER;
+      vif.vdd_sw_good = 0;
+      wait_pipes_ready(8'h0f);
+      if (table_case) begin
+        set_wdata(row);
+        set_table_address(0, T_VNI0, index);
+      end
+
+      // power-up, with good seen on a cycle of the bench's choice
+      req_rise_cycle = NEVER;
+      reg_write(A_PWR_CTRL, 32'd1);
+      while (req_rise_cycle == NEVER && polls < 200) begin
+        wait_cycles(1);
+        polls++;
+      end
+      if (req_rise_cycle == NEVER) begin
+        fail($sformatf("%s: vdd_sw_req never rose", label));
+        return;
+      end
+      plan_write_edge(req_rise_cycle + JOIN_GOOD_GAP + JOIN_AFTER_GOOD - WRITE_LEAD, edge_ps, edge_cycle);
+      good_cycle = edge_cycle + WRITE_LEAD - JOIN_AFTER_GOOD + offset;
+      place_good(1, good_cycle);
+
+      // the write on its edge
+      wait_write_edge(edge_ps);
+      if (table_case)
+        table_write(T_VNI0, index, row);
+      else
+        config_write(CFG_VXLAN_PORT, CASE_PORT);
+
+      // pipes 4 to 7 in the mask; an engine still busy after the write is their sweep
+      polls = 0;
+      do begin
+        reg_read(A_STATUS, value);
+        polls++;
+      end while (value[15:12] != 4'hf && polls < 200);
+      seen = vif.cycle;
+      if (value[15:12] != 4'hf) begin
+        fail($sformatf("%s: pipes 4 to 7 never joined the mask (STATUS %h)", label, value));
+        return;
+      end
+      wait_cycles(32);
+      reg_read(A_STATUS, value);
+      swept = value[24];
+      wait_power_state(4);
+      if (swept)
+        kind = "through a sweep";
+      else
+        kind = "directly";
+      note($sformatf("%s: transfer started in cycle %0d, good seen in cycle %0d, pipes 4 to 7 in the mask by cycle %0d, %s",
+                     label, edge_cycle, good_cycle, seen, kind));
+      mask_model = 8'hff;
+      for (int p = SWITCHED_FIRST; p < PIPES; p++)
+        image[p].copy_from(image[0]);
+
+      // every pipe treats the port as VXLAN, or finds the row
+      config_write(0, JOIN_VTEP);
+      config_write(CFG_VTEP_VALID, 32'h1);
+      set_service(8'hff, 0);
+      tally_mismatches = 1;
+      for (int p = 0; p < PIPES; p++)
+        if (table_case)
+          directed(p, descriptor(rand32(), JOIN_VTEP, VXLAN_PORT_RESET, vnis[0], rand_mac(), rand_mac(), rand32()),
+                   MISS_MAC);
+        else
+          directed(p, descriptor(rand32(), JOIN_VTEP, CASE_PORT[15:0], CASE_VNI, rand_mac(), rand_mac(), rand32()),
+                   MISS_VNI);
+      directed_outcome(wrong, text);
+      tally_mismatches = 0;
+      if (table_case)
+        for (int p = 0; p < PIPES; p++) begin
+          row_t read_row;
+          int status;
+          table_read(p, T_VNI0, index, read_row, status, 2);
+          if (status != AHB_OKAY || read_row[63:0] != row[63:0]) begin
+            wrong[p] = 1;
+            text = {text, $sformatf(" pipe %0d reads %h with status %0d,", p, read_row[63:0], status)};
+          end
+        end
+      passed = (wrong == 0);
+      if (!passed)
+        fail($sformatf("%s: pipes %b wrong:%s", label, wrong, text));
+    endtask
+
+    // a configuration write (or a table write) is stepped over the direct join of pipes 4 to 7, one core
+    // cycle a step, until the join has been crossed: the steps before it join directly, the first one
+    // after it through a sweep
+    task rejoin_write_at_join(bit table_case);
+      int offset = table_case ? TABLE_JOIN_FIRST : CONFIG_JOIN_FIRST;
+      int direction = 0;
+      int failed [$];
+      bit swept;
+      bit passed;
+      string label = "configuration write at the join";
+      if (table_case)
+        label = "table write at the join";
+      note($sformatf("%s: pipes 4 to 7 join directly while the write is sent", label));
+      regulator_manual = 1;
+      for (int step = 0; step < JOIN_STEPS; step++) begin
+        write_at_join_step(table_case, offset, swept, passed);
+        if (!passed)
+          failed.push_back(offset);
+        if (direction != 0 && swept == (direction > 0))
+          break;
+        if (direction == 0)
+          direction = swept ? -1 : 1;
+        if (step == JOIN_STEPS - 1)
+          fail($sformatf("%s: the join was not crossed in %0d steps", label, JOIN_STEPS));
+        offset += direction;
+      end
+      regulator_manual = 0;
+      note($sformatf("%s: crossed at offset %0d, %0d steps failed", label, offset, failed.size()));
+    endtask
+
+    // pipe 1 is in service during pipe 0's bist; when pipe 0 joins with empty tables, pipe 1 leaves the
+    // mask and must drop every descriptor until its restore sweep has ended
+    task rejoin_pipe1_leaves();
+      bit [31:0] value;
+      bit [31:0] dropped_before;
+      bit [31:0] dropped_after;
+      bit [31:0] counters [STATS];
+      bit [47:0] mac = rand_mac();
+      bit [255:0] desc;
+      bit feeding = 1;
+      longint last_out = 0;
+      longint joined;
+      longint sweep_bound = 0;
+      int polls = 0;
+      int window = 0;
+      int window_results = 0;
+      int batch = 0;
+      int batch_results = 0;
+      int drops = 0;
+      int model_mismatches;
+      string label = "pipe 1 leaves when pipe 0 joins";
+      note($sformatf("%s: pipe 1 in service during the bist of pipe 0 alone", label));
+      core_reset_alone();
+      wait_pipes_ready(8'h0f);
+
+      // one host that every lookup hits
+      config_write(local_slots[0], local_vteps[0]);
+      config_write(CFG_VTEP_VALID, 32'd1 << local_slots[0]);
+      table_write(T_VNI0, vni_index(0, vnis[1]), vni_row(1, vnis[1], vni_bds[1]));
+      place_mac(vni_bds[1], mac, remotes[0]);
+      table_write(T_EP0, ep_index(0, remotes[0]), ep_row(1, remotes[0], 8'd1));
+      table_write(T_GROUP, 1, group_row(9'd1, 8'd10));
+      table_write(T_MEMBER, 10, member_row(next_hop_of(10)));
+      desc = descriptor(remotes[0], local_vteps[0], VXLAN_PORT_RESET, vnis[1], mac, mac, 32'h1234_5678);
+      reg_expect(A_STATUS, 32'h000f_0f00, 32'h01ff_ffff);
+
+      // pipe 0's bist, and pipe 1 in service from its own rows meanwhile
+      access_expect(1, A_MBIST_START, 32'h01, 3'd2, AHB_OKAY);
+      mask_model &= 8'hfe;
+      set_service(8'h02, 0);
+      reg_expect(A_STATUS, 32'h000e_0e02, 32'h01ff_ffff);
+      directed(1, desc, MISS_NONE);
+      check_directed($sformatf("%s, during the bist", label));
+      bist_running(8'h01, label);
+      read_counter(1, STAT_OUT_OF_SERVICE, dropped_before);
+
+      // descriptors every other cycle until the sweep has ended
+      service_state[1] = SVC_EITHER;
+      log_outcomes[1] = 1;
+      tally_mismatches = 1;
+      fork
+        while (feeding) begin
+          if (stim[1].size() < 2)
+            push(1, 2, desc);
+          wait_cycles(1);
+        end
+        begin
+          do begin
+            longint start = vif.cycle;
+            reg_read(A_STATUS, value);
+            polls++;
+            if (!value[8])
+              last_out = start;
+          end while (!value[8] && polls < 1000);
+          joined = vif.cycle;
+          if (!value[8])
+            fail($sformatf("%s: pipe 0 never joined after its bist (STATUS %h)", label, value));
+          wait_cycles(int'(SERVICE_MARGIN));
+          reg_read(A_STATUS, value);
+          if ((value & 32'h0102_0302) != 32'h0102_0300)
+            fail($sformatf("%s: STATUS %h before the 300 descriptors, expected pipe 1 in the mask, not in service, and the engine busy",
+                           label, value));
+          note($sformatf("%s: pipe 0 joined between cycles %0d and %0d, STATUS %h", label, last_out, joined, value));
+          wait_until_cycle(joined + SERVICE_MARGIN + 600);
+          reg_read(A_STATUS, value);
+          if ((value & 32'h0102_0302) != 32'h0102_0300)
+            fail($sformatf("%s: STATUS %h after the 300 descriptors, expected pipe 1 in the mask, not in service, and the engine busy",
+                           label, value));
+          polls = 0;
+          do begin
+            longint start = vif.cycle;
+            wait_cycles(20);
+            reg_read(A_STATUS, value);
+            polls++;
+            if (!value[1])
+              sweep_bound = start + 20;
+          end while (!value[1] && polls < 1000);
+          feeding = 0;
+          if (!value[1])
+            fail($sformatf("%s: pipe 1 never returned to service (STATUS %h)", label, value));
+        end
+      join
+      wait_traffic_done();
+
+      // Results after the sweep come from pipe 0's empty tables, which the model takes on only after
+      // the case, so a VNI miss there is right. Every other disagreement counts.
+      model_mismatches = 0;
+      foreach (tallied[j]) begin
+        if (tallied[j].pipe == 1 && (tallied[j].sample < sweep_bound || tallied[j].result[R_MISS_LO +: 5] != MISS_VNI))
+          model_mismatches++;
+      end
+      tallied.delete();
+      mismatches[1] = 0;
+      tally_mismatches = 0;
+      log_outcomes[1] = 0;
+      foreach (outcomes[j]) begin
+        if (!outcomes[j].accepted)
+          drops++;
+        if (outcomes[j].sample >= joined && outcomes[j].sample < sweep_bound) begin
+          window++;
+          if (outcomes[j].accepted)
+            window_results++;
+        end
+        if (outcomes[j].sample >= joined + SERVICE_MARGIN && outcomes[j].sample < joined + SERVICE_MARGIN + 600) begin
+          batch++;
+          if (outcomes[j].accepted)
+            batch_results++;
+        end
+      end
+      outcomes.delete();
+      note($sformatf("%s: sweep ended after cycle %0d, %0d descriptors from the join on, %0d results", label,
+                     sweep_bound, window, window_results));
+      if (window_results != 0 || batch != 300)
+        fail($sformatf("%s: pipe 1 gave %0d results for the %0d descriptors from pipe 0's join to the end of its sweep, %0d for the %0d sent from %0d cycles after the join (%0d results against the model)",
+                       label, window_results, window, batch_results, batch, SERVICE_MARGIN, model_mismatches));
+      else if (model_mismatches != 0)
+        fail($sformatf("%s: %0d results of pipe 1 against the model", label, model_mismatches));
+
+      // the drops counted, and the lookup that hit before misses on pipe 0's empty tables
+      read_counter(1, STAT_OUT_OF_SERVICE, dropped_after);
+      if (dropped_after - dropped_before != drops || dropped_after - dropped_before < window)
+        fail($sformatf("%s: out-of-service counter of pipe 1 rose by %0d, the bench saw %0d drops and sent %0d descriptors while it was out of service",
+                       label, dropped_after - dropped_before, drops, window));
+      check_counter_values(1, counters);
+      image[0].clear_tables();
+      view.reset();
+      for (int p = 1; p < SWITCHED_FIRST; p++)
+        image[p].copy_from(image[0]);
+      mask_model = 8'h0f;
+      service_state[1] = SVC_IN;
+      service_start[1] = vif.cycle;
+      reg_expect(A_STATUS, 32'h000f_0f02, 32'h01ff_ffff);
+      directed(1, desc, MISS_VNI);
+      check_directed($sformatf("%s, after the sweep", label));
+    endtask
+
     // test: configuration and tables of pipes that join the mask after bist and power-up
     task test_rejoin();
       start_run();
@@ -4456,6 +4895,9 @@ package ovl_bench_pkg;
       rejoin_after_power_up();
       rejoin_sweep_cut();
       rejoin_pipe0_alone();
+      rejoin_write_at_join(0);
+      rejoin_write_at_join(1);
+      rejoin_pipe1_leaves();
     endtask
 
     task run_test();
@@ -4515,6 +4957,9 @@ package ovl_bench_pkg;
       vif.hresetn = 0;
       probing = 0;
       quiesce_probes = 0;
+      tally_mismatches = 0;
+      log_outcomes = '0;
+      hclk_period_ps = 2000;
       probe_count = 0;
       probe_pipe = 0;
       unjudged = '0;
@@ -4532,6 +4977,7 @@ package ovl_bench_pkg;
         last_resolved_accepted[p] = 0;
         first_accept_mark[p] = NEVER;
         total_results[p] = 0;
+        mismatches[p] = 0;
       end
       view = new();
       learning = new();
