@@ -15,16 +15,16 @@ ovl_pipe,timed_endpoints,18646
 ovl_pipe,wire_length_um,310901
 ovl_top,bench_latency_cycles,12
 ovl_top,bench_lookups_per_us,530.22
-ovl_top,cell_area_um2,5886.84
+ovl_top,cell_area_um2,5894.27
 ovl_top,core_area_um2,272731
 ovl_top,die_area_um2,275072
 ovl_top,excepted_endpoints,384
 ovl_top,exceptions,17
-ovl_top,hold_slack_ns,0.013587
+ovl_top,hold_slack_ns,0.010631
 ovl_top,max_delays_ns,0.943
 ovl_top,period_ns,0.943
-ovl_top,power_mw,384.222
-ovl_top,setup_slack_ns,0.077039
-ovl_top,synth_cells,28232
+ovl_top,power_mw,384.811
+ovl_top,setup_slack_ns,0.051641
+ovl_top,synth_cells,28363
 ovl_top,timed_endpoints,36429
-ovl_top,wire_length_um,591104
+ovl_top,wire_length_um,587822
