@@ -7,16 +7,16 @@ changes the architecture gets the same review. Rows R1 to R19 come from the revi
 plan, rows S1 to S5 from the review of the revised plan, rows T1 to T5 from the review of the
 designed clock structure of the top and the placement of the clamps, rows R20 to R23 from the review
 of the plan for release 2.0, rows U1 and U2 from the review of release 1.1 as a new user builds it,
-rows V1 to V3 from the work on release 2.0, rows W1 to W5 from the work on release 2.1, and rows W6
-and W7 from the work on release 2.2. Sections named in the fix column are those of the Novarupta-OVL
+rows V1 to V3 from the work on release 2.0, rows W1 to W5 from the work on release 2.1, rows W6
+and W7 from the work on release 2.2, and rows W8 to W10 from the work on release 2.3. Sections named in the fix column are those of the Novarupta-OVL
 specification unless the Novarupta-OVL interface is named. Bench runs are those of the specification
 (Verification), and run records are named by their titles. A row is closed when its run passes.
 
 The bench runs pass on the RTL in both simulators, and the runs of Protocol models pass. The
-partition's and the top's whole sign-off pass on the release 2.2 build. The scan shift, unknown,
-off-state and flat timing checks pass, and the spine alignment check fails at 15.6 ps (SS) and
-16.4 ps (FF) pair by pair (Novarupta-OVL design checks), so the rows that rest on it are still
-open.
+partition's and the top's whole sign-off pass on the release 2.3 build. The scan shift, unknown,
+off-state and flat timing checks pass, and the spine alignment check meets 15 ps at SS (14.2 ps) but
+fails at 16.0 ps at FF pair by pair (Novarupta-OVL design checks), so the rows that rest on it are
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +402,33 @@ open.
        by port at each corner's slew, and the trim also takes flavours for column pads and leaf
        buffers; 15.6 ps (SS) and 16.4 ps (FF), the 15 ps still missed and listed.
      - record "Release 2.2"; ``checks-alignment``
+   * - W8
+     - serious
+     - A table or configuration write sent in the cycle in which pipes 4 to 7 joined the mask
+       directly after a power-up went to that cycle's mask, without them, while the registers
+       that allow a direct join learnt of the write only a cycle later. Those pipes kept port
+       4789 after ``VXLAN_PORT`` read 1234, or read 0 for good at a written row.
+     - A direct join, and the choice between a direct join and a sweep, also require that no table
+       or configuration write is sent in the same cycle (Novarupta-OVL interface, Pipe service and
+       the broadcast mask).
+     - bench run rejoin, which fails on the design before the change at the step where the write
+       meets the join, for the configuration write and for the table write
+   * - W9
+     - serious
+     - A pipe in service that left the mask when pipe 0 joined (pipe 1 put in service during a
+       BIST of pipe 0 alone) was taken out of service only at the top. Out of the mask it received
+       no ``OP_OUT_OF_SERVICE``, so it answered every descriptor through its restore sweep, from
+       tables that the sweep was rewriting, and counted none as out of service.
+     - Pipe 0 joins only once every such pipe in service has been sent ``OP_OUT_OF_SERVICE``
+       (Novarupta-OVL interface, Pipe service and the broadcast mask).
+     - bench run rejoin, which fails on the design before the change with 4,064 results from the
+       join to the end of the sweep
+   * - W10
+     - moderate
+     - On the layout of the changed RTL the trim's descent stopped after one swap at 16.9 ps (SS)
+       and 16.0 ps (FF) in flat timing, since every flavour of the worst pair's leaf buffer
+       overshot the pair and no move on other pairs was tried.
+     - The descent also tries two swaps together, and a balance pass tries every leaf buffer at
+       the spine ports and keeps a flavour that narrows the ports' gaps beyond 10 ps without
+       raising the worst pair; 14.2 ps (SS, met) and 16.0 ps (FF), the FF pair still listed.
+     - record "Release 2.3"; ``checks-alignment``

@@ -104,10 +104,10 @@ paths can differ.
 sign-off constraints and once with the hand-off files, and fails when the worst setup or hold slack
 at a port differs by more than 0.1 ps or is timed by only one of them. On the release 1.0 layout the
 two agree within 0.002 ps at every port, 671 timed of 715 in the partition and 2,358 of 2,711 at the
-top, and a run at TT agrees within 0.001 ps; on the layouts of releases 1.1, 2.0, 2.1 and 2.2
-they agree within 0.002 ps as well. ``make checks`` runs this check, and its self-test moves one budget by 1 ns
-and sees it fail. The numbers hold for the layout that they were
-generated from, so ``make views`` writes them again after every new layout.
+top, and a run at TT agrees within 0.001 ps; on the layouts of releases 1.1 and 2.0 to 2.3 they
+agree within 0.002 ps as well. ``make checks`` runs this check, and its self-test moves one budget
+by 1 ns and sees it fail. The numbers hold for the layout that they were generated from, so ``make
+views`` writes them again after every new layout.
 
 Pins
 ----
@@ -227,32 +227,32 @@ the clock pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
      - Run
    * - ``core_clk``
      - SS
-     - 645.7 ps
-     - 31.7 ps
-     - 373.9 to 388.2 ps
-     - 253.6 ps
-     - release 2.2 build after the trim, ``checks-flat``
+     - 640.2 ps
+     - 17.6 ps
+     - 370.5 to 376.9 ps
+     - 252.6 ps
+     - release 2.3 build after the trim, ``checks-flat``
    * - ``core_clk``
      - FF
-     - 376.3 ps
-     - 21.1 ps
-     - 215.9 to 222.9 ps
-     - 146.9 ps
-     - release 2.2 build after the trim, ``checks-flat``
+     - 368.5 ps
+     - 16.3 ps
+     - 213.3 to 217.5 ps
+     - 146.6 ps
+     - release 2.3 build after the trim, ``checks-flat``
    * - ``core_clk``
      - TT
-     - 487.6 ps (sign-off's mean clock arrival)
-     - 27.1 ps at the port registers (sign-off, worst corner)
+     - 480.4 ps (sign-off's mean clock arrival)
+     - 12.6 ps at the port registers (sign-off, worst corner)
      -
      -
-     - ovl_top release 2.2
+     - ovl_top release 2.3
    * - ``hclk``
      - SS, TT, FF
-     - 205.1 ps, 153.2 ps, 123.5 ps
+     - 144.5 ps, 109.9 ps, 90.3 ps
      - included above
      -
      -
-     - ovl_top release 2.2
+     - ovl_top release 2.3
 
 Clocks and resets
 -----------------
@@ -458,8 +458,8 @@ Board requirements
    * - VDD, VDD_SW
      - One voltage for both, 0.7 V in the UPF. Timing is closed at 0.63 V (SS).
    * - Power at the workload
-     - VDD 200.0 mW (the top's cells 15.8 mW and pipes 0 to 3 at 46.05 mW each) and VDD_SW
-       184.2 mW, from the top's release 2.2 sign-off at the testbench's workload, which is the peak
+     - VDD 200.6 mW (the top's cells 16.4 mW and pipes 0 to 3 at 46.05 mW each) and VDD_SW
+       184.2 mW, from the top's release 2.3 sign-off at the testbench's workload, which is the peak
    * - Drop outside the block
      - The specification's drop limits count from the bumps, so the package and board must deliver
        each rail at the bumps within the voltage of the corner.
@@ -597,13 +597,13 @@ All cells are RVT.
 The partition holds 14 clusters (336 cells, 1.5% of its 21,899 cells before fill) on an even grid of
 five columns and four rows over its standard-cell area, where the SRAMs leave room: at x 21.9, 81.0
 and 140.0 um in rows at y 25.6, 62.5 and 99.5 um, and at x 21.9, 51.4, 81.0, 110.5 and 140.0 um at y
-136.4 um. The top holds 23 clusters (552 cells, 1.3% of its 41,131) in the spine: 15 on a grid of 16
+136.4 um. The top holds 23 clusters (552 cells, 1.4% of its 40,741) in the spine: 15 on a grid of 16
 columns, alternately at y 187.2 and 215.2 um from x 28.0 to 655.7 um, 42 um apart, with the column
-in the keep-out left out, and two more beside each of the register block (249.4 and 257.4 um, y
-217.3), the power sequencer (305.9 and 313.9 um, y 199.6), the insert engine (266.9 and 274.9 um, y
-190.7) and the broadcast stage (317.4 and 325.4 um, y 196.5). The places, those of release 2.2, are
-each cluster's centre before legalisation; the cells stand within a few micrometres of it, and the
-flow's report ``build/<level>/4_place.spares.rpt`` lists them.
+in the keep-out left out, and two more beside each of the register block (253.4 um, y 217.7, and
+245.4 um, y 225.7), the power sequencer (303.4 and 311.4 um, y 201.0), the insert engine (265.9 and
+273.9 um, y 191.2) and the broadcast stage (313.2 and 321.2 um, y 194.5). The places, those of
+release 2.3, are each cluster's centre before legalisation; the cells stand within a few micrometres
+of it, and the flow's report ``build/<level>/4_place.spares.rpt`` lists them.
 
 Software bring-up
 -----------------
@@ -637,14 +637,14 @@ regulator takes longer than about a millisecond to raise its good signal, write 
 Open items
 ----------
 
-Release 2.2 is the build of both levels from a clean clone that passed the sign-off command's
-release run at both levels (record "Release 2.2"): release 2.1 with direct joins to the broadcast
-mask only for pipes whose own tables are empty, the top laid out again from the current RTL, with
-spare cells (Spare cells). The top's pins keep their edges and regions, but 247 of 2,711 moved along
-their edges against release 2.1, so the abstract in ``views/`` must be read again. One target of
-the design checks is missed and listed with its figure in ``signoff/pending``; the requirements let
-it stand after three attempts, and a fourth and a fifth also missed it, so the design is released
-but not signed off in full.
+Release 2.3 is the build of both levels from a clean clone that passed the sign-off command's
+release run at both levels (record "Release 2.3"): release 2.2 with writes in the cycle of a direct
+join and pipes that leave the mask when pipe 0 joins handled by the service mask, the top laid out
+again from the current RTL, with spare cells (Spare cells). The top's pins keep their edges and
+regions, but 284 of 2,711 moved along their edges against release 2.2, so the abstract in
+``views/`` must be read again. One target of the design checks is missed at FF and listed with its
+figure in ``signoff/pending``; the requirements let it stand after three attempts, and three more
+also missed it, so the design is released but not signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -652,19 +652,19 @@ but not signed off in full.
    * - Item
      - State
    * - Registers on both sides of the spine ports within 15 ps
-     - 15.6 ps at SS and 16.4 ps at FF pair by pair in release 2.2 (17.2 ps and 14.7 ps in release
-       2.1, 16.4 ps and 16.9 ps in release 2.0), after the fifth attempt (record "Release 2.2"). The
-       partition's spine budgets still give up 20 ps of setup and 10 ps of hold for it
+     - 14.2 ps at SS (met) and 16.0 ps at FF pair by pair in release 2.3 (15.6 ps and 16.4 ps in
+       release 2.2, 17.2 ps and 14.7 ps in release 2.1), after the sixth attempt (record "Release
+       2.3"). The partition's spine budgets still give up 20 ps of setup and 10 ps of hold for it
        (Novarupta-OVL specification, Budgets), and flat timing across both levels meets setup
-       (+31.9 ps at SS) and hold (+7.6 ps at FF) with it.
+       (+31.9 ps at SS) and hold (+9.9 ps at FF) with it.
    * - SDC for tools other than the sign-off command
      - Produced for each mode and corner, and held equal to the sign-off constraints port by port
        (Views, Hand-off constraints). Its output budgets carry sign-off's common-path credit.
    * - Later changes
      - As a metal-only ECO with the spare cells, in the form that the Novarupta-OVL specification
-       (Late changes) gives, or as a new layout, as releases 2.1 and 2.2 were. No metal-only ECO
+       (Late changes) gives, or as a new layout, as releases 2.1 to 2.3 were. No metal-only ECO
        has been made.
 
-The top's drop, DRC, scan shift and off-state simulations of release 2.2 are in its record; the
-off-state runs include time-outs and a withdrawal. The committed views are those of the release 2.2
+The top's drop, DRC, scan shift and off-state simulations of release 2.3 are in its record; the
+off-state runs include time-outs and a withdrawal. The committed views are those of the release 2.3
 build, and sign-off holds them equal to the rebuilt ones.

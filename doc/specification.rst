@@ -256,8 +256,10 @@ pair, and the flow reports it after the tree and after routing the same way, por
 the latencies written beside the partition's views, at each corner's own clock slew at the pin. On
 the routed wires the trim takes threshold flavours, by that figure, for the trunk's halves and taps,
 the column pads, each partition's buffer or gate and, round by round, the leaf buffers that clock
-the top's registers of the worst pair. A flavour moves a leaf buffer by 5 to 10 ps at SS, which
-bounds what the trim can do.
+the top's registers of the worst pair, one or two swaps at a time. Between those rounds every leaf
+buffer at the spine ports may take a flavour that narrows the ports' gaps beyond 10 ps without
+raising the worst pair. A flavour moves a leaf buffer by 5 to 10 ps at SS, and a buffer that
+already has the slowest flavour cannot move later, which bounds what the trim can do.
 
 The trunk is routed alone before any signal net, then held as special metal, with obstructions on
 the next track beside each run of 5 um or more, while every other net is routed, and its own wires
@@ -806,10 +808,10 @@ whole sign-off", SRAM power). Logic power comes from the activity of the workloa
 rest on the estimates above, not on characterized macros.
 
 Sign-off computes the static drop at the workload's activity, with each partition at the 46.05 mW
-of its own run. On the release 2.2 layout the top's grid drops 1.31% on VDD (at ``u_pipe3``), 1.58%
-on VDD_SW (at ``u_pipe6``) and 1.49% on VSS (at ``u_pipe1``), each at a partition's supply pins,
+of its own run. On the release 2.3 layout the top's grid drops 1.42% on VDD (at a hold buffer by
+the south edge, x 256.2 um), 1.58% on VDD_SW (at ``u_pipe6``) and 1.49% on VSS (at ``u_pipe1``),
 against its 2.0%, and the partition's 0.198% on VDD and 0.155% on VSS, against its 0.4% (record
-"Release 2.2"). The top draws 384.22 mW at the workload, 368.4 mW of it in the partitions.
+"Release 2.3"). The top draws 384.81 mW at the workload, 368.4 mW of it in the partitions.
 
 Budgets
 -------
@@ -895,8 +897,8 @@ registers among them) against the partition abstract of release 1.0, and to 28,5
 release 2.0. Release 2.1 (commit 268ce80), with configuration writes that need pipe 0 in the mask,
 synthesizes the top to 28,257 cells and ends with 21,899 cells in the partition and 41,409 at the
 top, of which 336 and 552 are spare cells. Release 2.2 (commit 2c4eb5b) synthesizes the top to
-28,232 cells and ends with 41,131 there, of which 552 are spare; the tables below are those of
-release 1.0. The placed
+28,232 cells and ends with 41,131 there, and release 2.3 (commit 2dab3a6) to 28,363 and 40,741, of
+which 552 are spare in each; the tables below are those of release 1.0. The placed
 netlists of the same build (``build/<level>/4_place.v``) hold 17,270 cells in the partition and
 34,456 at the top. The tables are printed by ``scripts/unit_cells.py`` with::
 
@@ -1193,7 +1195,9 @@ by a new layout of both levels: the register block's 560 configuration flops tak
 the command register instead of the bus, which in metal alone would rewire every one of their
 inputs. Release 2.2 took the change to the service mask the same way, with a new layout of the top
 alone and the partition rebuilt unchanged, since the trim of the top's clock for the spine alignment
-changed in the same round.
+changed in the same round. Release 2.3 took the next two mends to the service mask likewise: they
+change the service messages, which every broadcast stage register reads, so a patch would have
+copied the cones of 916 registers (2,744 cells) into the routed top.
 
 Verification
 ------------
@@ -1261,7 +1265,11 @@ only for an accepted descriptor, in order, and 12 cycles after it. The runs are 
        powered up during the BIST of pipes 0 to 3 return the same way. Every pipe then answers with
        the configuration that the registers show. Pipes 4 to 7 whose restore sweep a BIST of pipes 0
        to 3 cuts, 0 to 3,000 cycles after it starts (by seed), and pipes 1 to 3 that hold rows while
-       pipe 0 alone is tested, hold pipe 0's empty tables afterwards, row by row.
+       pipe 0 alone is tested, hold pipe 0's empty tables afterwards, row by row. A configuration
+       write and a table write, each stepped one cycle at a time over the direct join of pipes 4 to
+       7 after a power-up, reach every pipe. Pipe 1, put in service during a BIST of pipe 0 alone,
+       gives no result from pipe 0's join until its sweep has ended and counts each descriptor as
+       out of service.
 
 Sign-off takes every run but ``timeout_reset`` and repeats them on the netlists and for each
 mutant, so all of them together should take under about 40 seconds in Verilator. The partition's
