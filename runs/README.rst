@@ -56,4 +56,10 @@ Run                                              Stage     WNS (ns) TNS (ns) Hol
 `ovl_top release 2.2 trim <release_2.2.rst>`_    trim      +0.067   0.000    +0.014    0        0   5,887
 `ovl_pipe release 2.2 <release_2.2.rst>`_        sign-off  +0.031   0.000    +0.009    0        0   3,205
 `ovl_top release 2.2 <release_2.2.rst>`_         sign-off  +0.077   0.000    +0.014    0        0   5,887
+`ovl_top 2.3 loop route <release_2.3.rst>`_      routed    -1.653   n/a      n/a       n/a      n/a n/a
+`ovl_top release 2.3 route <release_2.3.rst>`_   routed    +0.055   0.000    +0.011    0        0   5,894
+`ovl_top 2.3 trim, descent <release_2.3.rst>`_   trim      +0.063   0.000    +0.011    0        0   5,894
+`ovl_top release 2.3 trim <release_2.3.rst>`_    trim      +0.063   0.000    +0.011    0        0   5,894
+`ovl_pipe release 2.3 <release_2.3.rst>`_        sign-off  +0.031   0.000    +0.009    0        0   3,205
+`ovl_top release 2.3 <release_2.3.rst>`_         sign-off  +0.052   0.000    +0.011    0        0   5,894
 ================================================ ========= ======== ======== ========= ======== === ===============
