@@ -28,7 +28,7 @@ rewriting. Pipe 0 now joins only once each such pipe in service has been sent
 ``OP_OUT_OF_SERVICE``; the service request leaves those pipes out, so the message follows at once.
 The service request reads the registered written flags only: a first form that also read the writes
 of the same cycle made a combinational loop through the broadcast arbiter, which synthesis reported
-(``WIR-003`` on ``going``, seven bits), and its layout missed setup by 1,653 ps before the trim. That
+on seven bits of ``going``, and its layout missed setup by 1,653 ps before the trim. That
 layout was discarded.
 
 The interface states the rule (Novarupta-OVL interface, Pipe service and the broadcast mask).
