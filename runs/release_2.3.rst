@@ -98,7 +98,10 @@ two columns and spread over 11.3 ps at FF (357.3 to 368.6 ps); the earliest, on
 ``clkbuf_leaf_14_clock_column_2_out``, stands 16.3 ps before the partitions' register by the top's
 own figure and its buffer already has the slowest flavour (RVT). The partitions' own clock cells
 move both corners together by a flavour, which at SS would take the top-late pairs of pipes 2 and 6
-(up to 10.8 ps) past the worst.
+(up to 10.8 ps) past the worst. Two further trims on the same routed database let the balance
+pass also try the buffers above the leaves, and then the column pads as well; each kept the same 44
+swaps and the same figures (13.6 ps and 16.3 ps by the top's own figure), since the leaves hang
+directly on the pads and no pad flavour helps both corners. The script stays as committed.
 
 The top draws the same as release 2.2 at the README's scale (``ovl_top_release1.png``, equal byte
 for byte). Its global-route congestion (``make pictures-ovl_top``, scaled down):
