@@ -100,8 +100,9 @@ own figure and its buffer already has the slowest flavour (RVT). The partitions'
 move both corners together by a flavour, which at SS would take the top-late pairs of pipes 2 and 6
 (up to 10.8 ps) past the worst. Two further trims on the same routed database let the balance
 pass also try the buffers above the leaves, and then the column pads as well; each kept the same 44
-swaps and the same figures (13.6 ps and 16.3 ps by the top's own figure), since the leaves hang
-directly on the pads and no pad flavour helps both corners. The script stays as committed.
+swaps and the same figures (13.6 ps and 16.3 ps by the top's own figure). The leaf buffer and the
+buffer above it already have the slowest flavour, and a slower flavour higher up or in a pad also
+moves registers whose pairs are near the worst. The script stays as committed.
 
 The top draws the same as release 2.2 at the README's scale (``ovl_top_release1.png``, equal byte
 for byte). Its global-route congestion (``make pictures-ovl_top``, scaled down):
